@@ -14,7 +14,8 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(wildcard rtl/cells/*.sv)) \
        $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 FUNCTIONAL_SDC := constraints/functional.sdc constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+# every layout stage reads the settings and the bond pads' timing view that they name
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views/bondpad_70x70.lib
 
 include tools/tools.mk
 include flow/own_checks.mk
