@@ -152,9 +152,15 @@ the routed layout. The views of commit 666d87f were each read back once.
 
 The Liberty models leave out the timing exceptions given with ``-to`` or
 ``-through`` (the bounds on the SPI crossings), so those arcs can be
-tighter in the model than on the chip. ``clk_io_out`` has no arc in them, because it is a
-generated clock on the port, so the board sees the host and front-end pads
-only relative to ``clk``. There is no shift-mode model, so the scan ports
+tighter in the model than on the chip. The model writer gives the forwarded
+clock ``clk_io_out`` no arc, because it is a generated clock on the port, so
+the view script adds a ``clk`` to ``clk_io_out`` arc (rise and fall, early
+and late) timed over the same input transitions and loads as the host
+outputs. With that arc the board can define ``clk_io_out`` as ``clk``
+divided by two and time the host and front-end pads against it. In the
+views built from the routed layout of commit b35c68c, the arc at the
+smallest load is 5.96 ns (slow), 3.59 ns (typical) and 2.44 ns (fast), late
+rising. There is no shift-mode model, so the scan ports
 have no arcs. Sign-off also hands over the static IR drop and per-pad
 current figures at 1.25 times the peak workload's power, and the scan and
 mbist simulations on the final netlist.
@@ -184,4 +190,4 @@ rule is tested at 12x to 17x but not at 1x, no run forces an ATIP update
 into the header copy, and three mutants survive with no check that the
 specification supports (``runs/mutants_1.rst``).
 The Liberty models leave out the exceptions with ``-through``
-or ``-to`` and give ``clk_io_out`` no arc, as described above.
+or ``-to``, as described above.

@@ -53,3 +53,98 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name berneray_$corner -cell_name berneray $views/berneray_$corner.lib
+
+# Forwarded clock arc
+# write_timing_model leaves clk_io_out without an arc, since the port is a generated clock. The board
+# times the host and front-end pads against that clock, so we add the clk to clk_io_out arc here: with
+# the generated clocks deleted, the divider's path to the pad is timed as data launched by clk. The
+# table takes the clk transitions and port loads of the host_data[0] rise arc, and the arc keeps the
+# model's convention of early times in the group with an sdf_cond.
+set model_file $views/berneray_$corner.lib
+set file [open $model_file]
+set model [read $file]
+close $file
+
+set host_pin [string first {pin("host_data[0]")} $model]
+if {$host_pin < 0 || ![regexp -start $host_pin {cell_rise\((\w+)\)} $model -> host_template]} {
+    error "no host_data\[0\] arc in $model_file to take the table indices from"
+}
+set template_start [string first "lu_table_template($host_template)" $model]
+set template_end [string first "\n  \}" $model $template_start]
+set template [string range $model $template_start $template_end]
+if {![regexp {index_1\("([^"]+)"\)} $template -> transitions] || ![regexp {index_2\("([^"]+)"\)} $template -> loads]} {
+    error "template $host_template in $model_file has no two indices"
+}
+set transitions [split $transitions ,]
+set loads [split $loads ,]
+
+delete_generated_clock [get_clocks clk_io_out]
+delete_generated_clock [get_clocks clk_io]
+set_output_delay 0 -clock clk [get_ports clk_io_out]
+
+proc port_arrival {edge path_delay} {
+    tee -variable text [list report_checks -to [get_ports clk_io_out] -${edge}_to [get_ports clk_io_out] \
+        -path_delay $path_delay -format end -digits 5]
+    if {![regexp -line {^clk_io_out \(output\)\s+\S+\s+(\S+)\s+\S+} $text -> arrival]} {
+        error "no $path_delay $edge path to clk_io_out:\n$text"
+    }
+    return $arrival
+}
+
+set arcs [dict create]
+foreach transition $transitions {
+    set_input_transition $transition [get_ports clk]
+    foreach load $loads {
+        set_load $load [get_ports clk_io_out]
+        foreach path_delay {min max} {
+            foreach edge {rise fall} {
+                dict lappend arcs $path_delay,$edge,$transition [format %.5f [port_arrival $edge $path_delay]]
+            }
+        }
+    }
+}
+set_input_transition [lindex $transitions 0] [get_ports clk]
+foreach load $loads {
+    set_load $load [get_ports clk_io_out]
+    foreach edge {rise fall} {
+        dict lappend arcs slew,$edge [format %.5f [get_property [get_ports clk_io_out] slew_max_$edge]]
+    }
+}
+
+# the arc's own templates, after the model's last one
+set templates "  lu_table_template(clk_io_out_delay) \{\n    variable_1 : input_net_transition;\n"
+append templates "    variable_2 : total_output_net_capacitance;\n"
+append templates "    index_1(\"[join $transitions ,]\");\n    index_2(\"[join $loads ,]\");\n  \}\n"
+append templates "  lu_table_template(clk_io_out_slew) \{\n    variable_1 : total_output_net_capacitance;\n"
+append templates "    index_1(\"[join $loads ,]\");\n  \}\n"
+set last_template [string last "lu_table_template(" $model]
+set templates_end [expr {[string first "\n  \}\n" $model $last_template] + 5}]
+
+set arc_text ""
+foreach path_delay {min max} {
+    append arc_text "      timing() \{\n        related_pin : \"clk\";\n        timing_type : rising_edge;\n"
+    if {$path_delay eq "min"} {
+        append arc_text "        sdf_cond : \"1'b1\";\n"
+    }
+    foreach edge {rise fall} {
+        set rows {}
+        foreach transition $transitions {
+            lappend rows "\"[join [dict get $arcs $path_delay,$edge,$transition] ,]\""
+        }
+        append arc_text "        cell_$edge\(clk_io_out_delay\) \{\n values([join $rows ",\\\n "]);\n        \}\n"
+        append arc_text "        ${edge}_transition\(clk_io_out_slew\) \{\n values(\"[join [dict get $arcs slew,$edge] ,]\");\n        \}\n"
+    }
+    append arc_text "      \}\n"
+}
+
+set pin_start [string first {pin("clk_io_out")} $model]
+set pin_end [string first "\n    \}" $model $pin_start]
+if {$pin_start < 0 || [string first timing( [string range $model $pin_start $pin_end]] >= 0} {
+    error "clk_io_out in $model_file is missing or already has an arc"
+}
+set before_arc [string range $model 0 $templates_end-1]$templates[string range $model $templates_end $pin_end]
+set model $before_arc$arc_text[string range $model $pin_end+1 end]
+set file [open $model_file w]
+puts -nonewline $file $model
+close $file
+puts "views: clk to clk_io_out arc added, [lindex [dict get $arcs max,rise,[lindex $transitions 0]] 0] ns rising at the smallest load"
