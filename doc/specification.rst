@@ -996,7 +996,12 @@ disc whose burst defect gives every C2 word four erasures.
 
 Current density is held to 70% of the technology LEF's DC limits at 1.25
 times the peak power, on straps, vias and pad connections. The table gives
-the limits and what each grid element may carry under them.
+the limits and what each grid element may carry under them. The LEF gives
+cut layers' limits without a unit, and we read them as mA per cut, as the
+sign-off command's documentation does. Read as mA per square micron, a
+Via1 cut (0.19 um square) would carry 14 uA, far below usual via ratings,
+so the per-cut reading is the plausible one, though no kit document that
+states it was found.
 
 .. list-table::
    :header-rows: 1
