@@ -19,6 +19,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views/bondpad_70x70.lib
 
 include tools/tools.mk
 include flow/own_checks.mk
+include tests/unit/unit.mk
 
 # open tools: KLayout's Python for the GDS, OpenROAD's GUI without a display for the picture
 KLAYOUT_PYTHON := $(PYTHON_EXE)
@@ -30,7 +31,7 @@ export FLOW_BUILD := $(BUILD)
   layout cts host repair groute route eco gds picture views clean FORCE
 all: flow
 
-ci: model-test function flow check-floorplan test-floorplan equivalence early ci-own
+ci: model-test unit function flow check-floorplan test-floorplan equivalence early ci-own
 
 # the project's own checks that run before routing, on the placed netlist, and their planted faults
 .PHONY: ci-own
