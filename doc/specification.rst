@@ -651,6 +651,14 @@ the cell phase a quarter of the way to the nearest cell boundary. In
 biphase-mark code every data bit cell starts with a level change, and a 1
 has a second change in its middle, so a bit is the XOR of its two cells.
 
+The sum starts from zero in every cell, the first cell after a channel soft
+reset included, and takes the level once in every ``clk`` cycle of the
+cell, adding one for a 1 and subtracting one for a 0. A cell's cycles run
+from the cycle in which ``cell_valid`` presents the cell before it, or from
+the first cycle after the soft reset is released, up to the cycle before
+its own ``cell_valid``. The cell is 1 when the level was 1 in at least as
+many of those cycles as it was 0, so a tie gives 1.
+
 An ATIP frame is 84 cells, that is 8 sync cells and 38 bits (24 time bits
 d23 first, then 14 check bits c13 first). The time is minute, second and
 frame as BCD bytes, most significant bit first. The sync breaks the biphase

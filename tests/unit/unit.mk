@@ -1,8 +1,8 @@
-# Unit testbenches. Each runs once in the simulator that tools/tools.mk names and passes only on
+# Unit testbenches. Each runs in the simulator that tools/tools.mk names and passes only on
 # its own BENCH PASS line, with exit status 0 and no error line in its log.
 
 UNIT := build/unit
-UNIT_BENCHES := circ_datapath clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
+UNIT_BENCHES := atip_biphase circ_datapath clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
   wobble_atip
 
 # Benches that fail on the frozen RTL, each with its reason in the documents. They still run, and
@@ -21,6 +21,7 @@ UNIT_DECODER := rtl/gf_multiplier.sv rtl/gf_inverse.sv rtl/rs_syndrome.sv rtl/rs
   rtl/rs_erasure_solver.sv rtl/rs_word_buffer.sv rtl/rs_word_decoder.sv rtl/rs_decoder.sv
 
 # design files of each bench, ahead of the bench itself
+UNIT_FILES_atip_biphase := rtl/atip_biphase.sv
 UNIT_FILES_circ_datapath := $(UNIT_PACKAGES) $(UNIT_DECODER) $(UNIT_SRAM) rtl/circ_input_fifo.sv \
   rtl/circ_deinterleave.sv rtl/decoder_arbiter.sv rtl/slot_timer.sv rtl/output_mux.sv
 UNIT_FILES_clock_reset := $(UNIT_CLOCK_RESET)
