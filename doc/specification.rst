@@ -824,6 +824,16 @@ data waits in a ``clk`` register that is sampled by the SPI logic seven and
 a half SCLK periods after the request. Both paths are bounded to one core
 period (10 ns) in the constraints, with that reason.
 
+The read request's synchronizer gives the toggle two whole ``clk`` periods
+to settle, one in each of its flops, before the edge detector acts on it.
+When the 8th rising SCLK edge lies between two rising ``clk`` edges, the
+register is therefore read at the third rising ``clk`` edge after it, and
+the read returns the value that the register held just before that edge.
+For example, with the SCLK edge 4 ns after a ``clk`` edge at 0 ns, the
+toggle is taken at 10 ns and 20 ns, and the register is read at 30 ns.
+The interface's bound of 5 ``clk`` cycles leaves room for the cycle that a
+synchronizer loses when the SCLK edge comes too close to a ``clk`` edge.
+
 .. list-table::
    :header-rows: 1
 

@@ -248,6 +248,30 @@ module spi_regs_tb;
     end
   end
 
+  // Read sample edge. While a sample test runs, the channel's subcode input counts clk rising
+  // edges, and the count at the 8th rising SCLK edge of the read is kept.
+  logic       sample_counting = 1'b0;
+  int         sample_channel = 0;
+  int         sample_edges = 0;
+  logic [7:0] sample_count_at_edge;
+
+  always @(posedge clk) begin
+    if (sample_counting) begin
+      subcode[sample_channel] <= subcode[sample_channel] + 8'd1;
+    end
+  end
+
+  always @(negedge spi_cs_n) begin
+    sample_edges = 0;
+  end
+
+  always @(posedge spi_sclk) begin
+    sample_edges++;
+    if (sample_edges == 8) begin
+      sample_count_at_edge = subcode[sample_channel];
+    end
+  end
+
   // mbist start pulses
   int start_pulses = 0;
 
@@ -399,6 +423,25 @@ module spi_regs_tb;
     check_read(7'h34, 8'h77, "ATIP frame, new copy");
     subcode[3] = 8'hC3;
     check_read(7'h45, 8'hC3, "subcode");
+
+    // The register is read at the third rising clk edge after the 8th rising SCLK edge, so the
+    // value read is the count after the second edge. The 8th edge comes 375 ns after spi_cs_n
+    // falls; it is put at each offset from 0.5 to 9.5 ns after a clk edge.
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [7:0] expected;
+        sample_channel = n;
+        sample_counting = 1'b1;
+        @(posedge clk);
+        #(real'(offset) + 0.5 + 5.0);
+        spi_read(7'(8'h15 + 8'h10 * n), data);
+        sample_counting = 1'b0;
+        expected = sample_count_at_edge + 8'd2;
+        expect_byte(data, expected,
+                    $sformatf("register sample edge: channel %0d subcode with SCLK edge 8 at %0.1f ns after a clk edge, count %0d at that SCLK edge",
+                              n, real'(offset) + 0.5, sample_count_at_edge));
+      end
+    end
 
     // Counters and their shadows, live only while the channel runs
     spi_write(ADDRESS_CHANNEL_RESET, 8'h00);
