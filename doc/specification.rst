@@ -453,6 +453,12 @@ sits at base + lane / 2 for lanes 0 to 11 and at base + 6 + 3(lane / 2 - 8)
 + (frame mod 3) for lanes 16 to 27. One frame counter drives pointer A,
 pointer B, the final-delay position and the fill count.
 
+Each macro sits behind the wrapper ``sram_1024x16``, which takes
+``A_DOUT`` straight into a register. A read on either port in cycle t gives
+its word on ``read_data`` in cycle t+2. A write reads nothing (``A_REN`` or
+``A_BIST_REN`` is 0, so the macro does not write through), and
+``read_data`` keeps the last word read until the next read's word arrives.
+
 Slot schedule
 -------------
 

@@ -27,6 +27,12 @@ module sram_1024x16_tb;
   logic        expect_valid [2];
   logic [15:0] expect_value [2];
 
+  // Reads of either port in the last two cycles; read_data may change only two cycles after one
+  logic        read_issued [2];
+  logic        read_seen = 1'b0;
+  logic [15:0] read_data_last;
+  int          holds_checked = 0;
+
   sram_1024x16 dut (.*);
 
   always #5 clk = !clk;
@@ -72,6 +78,8 @@ module sram_1024x16_tb;
     expect_valid[1] = expect_valid[0];
     expect_value[1] = expect_value[0];
     expect_valid[0] = 1'b0;
+    read_issued[1] = read_issued[0];
+    read_issued[0] = 1'b0;
     if ((bist_side ? bist_access : access) && !enabled) begin
       guard_drops++;
     end
@@ -79,12 +87,26 @@ module sram_1024x16_tb;
       if (bist_side ? bist_write : write) begin
         shadow[bist_side ? bist_address : address] = bist_side ? bist_write_data : write_data;
         known[bist_side ? bist_address : address] = 1'b1;
-      end else if (known[bist_side ? bist_address : address]) begin
-        expect_valid[0] = 1'b1;
-        expect_value[0] = shadow[bist_side ? bist_address : address];
+      end else begin
+        read_issued[0] = 1'b1;
+        if (known[bist_side ? bist_address : address]) begin
+          expect_valid[0] = 1'b1;
+          expect_value[0] = shadow[bist_side ? bist_address : address];
+        end
       end
     end
     #1;
+    if (read_issued[1]) begin
+      read_seen = 1'b1;
+    end else if (read_seen) begin
+      holds_checked++;
+      if (read_data !== read_data_last) begin
+        errors++;
+        $display("ERROR: read_data changed from %h to %h at %0t with no read two cycles before",
+                 read_data_last, read_data, $time);
+      end
+    end
+    read_data_last = read_data;
     if (expect_valid[1]) begin
       reads_checked++;
       if (read_data !== expect_value[1]) begin
@@ -113,6 +135,7 @@ module sram_1024x16_tb;
     end
     for (int i = 0; i < 2; i++) begin
       expect_valid[i] = 1'b0;
+      read_issued[i] = 1'b0;
     end
     repeat (3) @(posedge clk);
     #1;
@@ -170,11 +193,16 @@ module sram_1024x16_tb;
       errors++;
       $display("ERROR: only %0d reads checked", reads_checked);
     end
+    if (holds_checked < 2000) begin
+      errors++;
+      $display("ERROR: read_data held through only %0d cycles without a read", holds_checked);
+    end
     if (guard_drops == 0) begin
       errors++;
       $display("ERROR: no access was asked for inside a guard cycle");
     end
-    $display("reads checked %0d, accesses dropped in guard cycles %0d", reads_checked, guard_drops);
+    $display("reads checked %0d, cycles of held read data %0d, accesses dropped in guard cycles %0d",
+             reads_checked, holds_checked, guard_drops);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
