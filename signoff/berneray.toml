@@ -110,3 +110,29 @@ reason = "the armed flag changes only while spi_cs_n is high, which holds the SP
 scheme = "other"
 from = ["u_core.u_spi_regs.read_data"]
 reason = "the read data is written by clk within a few cycles of the read request and then held; the SPI side loads it a whole dummy byte (400 ns at 20 MHz) later"
+
+# Survivors of the mutant draw that the unit benches answer. Each patch plants the mutant in the RTL
+# of a copy, and the unit bench named must fail on it with the words given.
+[[fault]]
+name = "spi_read_sync_early"
+patch = "tests/faults/spi_read_sync_early.patch"
+command = "make unit-spi_regs"
+says = "register sample edge"
+
+[[fault]]
+name = "biphase_reset_integral"
+patch = "tests/faults/biphase_reset_integral.patch"
+command = "make unit-atip_biphase"
+says = "first cell after a channel reset"
+
+[[fault]]
+name = "biphase_cell_integral"
+patch = "tests/faults/biphase_cell_integral.patch"
+command = "make unit-atip_biphase"
+says = "cell_value 1, the rule gives 0"
+
+[[fault]]
+name = "sram_write_through"
+patch = "tests/faults/sram_write_through.patch"
+command = "make unit-sram_1024x16"
+says = "with no read two cycles before"
