@@ -1,8 +1,8 @@
 # Unit testbenches. Each runs in the simulator that tools/tools.mk names and passes only on
-# its own BENCH PASS line, with exit status 0 and no error line in its log.
+# its own pass line, with exit status 0 and no error line in its log.
 
 UNIT := build/unit
-UNIT_BENCHES := atip_biphase circ_datapath clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
+UNIT_BENCHES := atip_biphase circ_datapath circ_deinterleave clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
   wobble_atip
 
 # Benches that fail on the frozen RTL, each with its reason in the documents. They still run, and
@@ -24,6 +24,8 @@ UNIT_DECODER := rtl/gf_multiplier.sv rtl/gf_inverse.sv rtl/rs_syndrome.sv rtl/rs
 UNIT_FILES_atip_biphase := rtl/atip_biphase.sv
 UNIT_FILES_circ_datapath := $(UNIT_PACKAGES) $(UNIT_DECODER) $(UNIT_SRAM) rtl/circ_input_fifo.sv \
   rtl/circ_deinterleave.sv rtl/decoder_arbiter.sv rtl/slot_timer.sv rtl/output_mux.sv
+UNIT_FILES_circ_deinterleave := $(UNIT_PACKAGES) $(UNIT_SRAM) rtl/atip_time_increment.sv rtl/atip_position.sv \
+  rtl/slot_timer.sv rtl/circ_input_fifo.sv rtl/circ_deinterleave.sv rtl/output_mux.sv
 UNIT_FILES_clock_reset := $(UNIT_CLOCK_RESET)
 UNIT_FILES_efm_frontend := rtl/efm_table.sv rtl/efm_framer.sv rtl/efm_frontend.sv
 UNIT_FILES_mbist := $(UNIT_PACKAGES) $(UNIT_CLOCK_RESET) rtl/cells/clock_gate.sv $(UNIT_SRAM) rtl/mbist.sv
@@ -36,7 +38,11 @@ UNIT_FILES_wobble_atip := rtl/atip_biphase.sv rtl/atip_crc.sv rtl/atip_framer.sv
 # parameter settings, one run each; the decoder bench runs at the chip's width and at the other legal one
 UNIT_PARAMETERS_rs_decoder := SYMBOLS_PER_CYCLE=1 SYMBOLS_PER_CYCLE=2
 
-UNIT_ERROR_LINE := ^(ERROR|FATAL|Error|Fatal|%Error|%Fatal)|BENCH FAIL
+# each bench's own pass line, where it is not BENCH PASS
+UNIT_PASS_LINE := BENCH PASS
+UNIT_PASS_LINE_circ_deinterleave := UNIT PASS
+
+UNIT_ERROR_LINE := ^(ERROR|FATAL|Error|Fatal|%Error|%Fatal)|BENCH FAIL|UNIT FAIL
 
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -53,7 +59,7 @@ unit-$(1):
 	  $(SIMULATOR) $(SIMULATION_OPTIONS) $$$$options $(UNIT_FILES_$(1)) tests/unit/$(1)_tb.sv --top $(1)_tb \
 	    > $$$$log 2>&1 || status=$$$$?; \
 	  errors=$$$$(grep -cE '$(UNIT_ERROR_LINE)' $$$$log || true); \
-	  if [ $$$$status -ne 0 ] || [ $$$$errors -ne 0 ] || ! grep -qx 'BENCH PASS' $$$$log; then \
+	  if [ $$$$status -ne 0 ] || [ $$$$errors -ne 0 ] || ! grep -qx '$$(or $$(UNIT_PASS_LINE_$(1)),$$(UNIT_PASS_LINE))' $$$$log; then \
 	    verdict=FAIL; \
 	    echo "unit-$(1): run $$$$run ($$$${options:-default}) failed: exit status $$$$status, $$$$errors error lines, log $$$$log"; \
 	    grep -m 10 -E '$(UNIT_ERROR_LINE)' $$$$log || true; \
@@ -61,7 +67,7 @@ unit-$(1):
 	  fi; \
 	done; \
 	milliseconds=$$$$(( ($$$$(date +%s%N) - start) / 1000000 )); \
-	printf '%-14s %s %5d.%01d s\n' $(1) $$$$verdict $$$$((milliseconds / 1000)) $$$$((milliseconds % 1000 / 100)) \
+	printf '%-18s %s %5d.%01d s\n' $(1) $$$$verdict $$$$((milliseconds / 1000)) $$$$((milliseconds % 1000 / 100)) \
 	  | tee $(UNIT)/$(1).result; \
 	[ $$$$verdict = PASS ]
 endef
@@ -89,5 +95,5 @@ unit:
 	for bench in $(UNIT_UNLISTED); do \
 	  echo "  $$bench NOT RUN: tests/unit/$${bench}_tb.sv has no entry in UNIT_BENCHES"; status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "UNIT PASS"; else echo "UNIT FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "unit benches pass"; else echo "unit benches FAIL"; fi; \
 	exit $$status
