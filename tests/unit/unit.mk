@@ -81,19 +81,21 @@ UNIT_UNLISTED := $(filter-out $(UNIT_BENCHES),$(patsubst tests/unit/%_tb.sv,%,$(
 unit:
 	@rm -f $(UNIT)/*.result
 	@-$(MAKE) --no-print-directory -k $(addprefix unit-,$(UNIT_BENCHES))
-	@echo "unit benches:"; status=0; \
+	@echo "unit benches:"; status=0; misses=0; \
 	for bench in $(UNIT_BENCHES); do \
 	  line=$$(cat $(UNIT)/$$bench.result 2>/dev/null || echo "$$bench FAIL (no result)"); \
 	  known=no; case " $(UNIT_KNOWN_MISSES) " in *" $$bench "*) known=yes;; esac; \
 	  case "$$line:$$known" in \
 	    *PASS*:no) echo "  $$line";; \
 	    *PASS*:yes) echo "  $$line, but it is listed as a known miss: take it off UNIT_KNOWN_MISSES"; status=1;; \
-	    *:yes) echo "  $$line, KNOWN MISS (listed in UNIT_KNOWN_MISSES)";; \
+	    *:yes) echo "  $$line, KNOWN MISS (listed in UNIT_KNOWN_MISSES)"; misses=$$((misses + 1));; \
 	    *) echo "  $$line"; status=1;; \
 	  esac; \
 	done; \
 	for bench in $(UNIT_UNLISTED); do \
 	  echo "  $$bench NOT RUN: tests/unit/$${bench}_tb.sv has no entry in UNIT_BENCHES"; status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "unit benches pass"; else echo "unit benches FAIL"; fi; \
+	if [ $$status -ne 0 ]; then echo "unit benches FAIL"; \
+	elif [ $$misses -ne 0 ]; then echo "unit benches pass but for $$misses known misses"; \
+	else echo "unit benches pass"; fi; \
 	exit $$status
