@@ -3,7 +3,7 @@
 
 UNIT := build/unit
 UNIT_BENCHES := atip_biphase circ_datapath circ_deinterleave clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
-  wobble_atip
+  wobble_atip wobble_atip_speed
 
 # Benches that fail on the frozen RTL, each with its reason in the documents. They still run, and
 # the summary names them; one that passes must leave this list.
@@ -34,6 +34,7 @@ UNIT_FILES_spi_regs := $(UNIT_PACKAGES) $(UNIT_CLOCK_RESET) rtl/spi_slave.sv rtl
 UNIT_FILES_sram_1024x16 := $(UNIT_SRAM)
 UNIT_FILES_wobble_atip := rtl/atip_biphase.sv rtl/atip_crc.sv rtl/atip_framer.sv rtl/atip_time_increment.sv \
   rtl/atip_position.sv rtl/wobble_pll.sv rtl/wobble_atip.sv
+UNIT_FILES_wobble_atip_speed := $(UNIT_FILES_wobble_atip)
 
 # parameter settings, one run each; the decoder bench runs at the chip's width and at the other legal one
 UNIT_PARAMETERS_rs_decoder := SYMBOLS_PER_CYCLE=1 SYMBOLS_PER_CYCLE=2
@@ -41,6 +42,7 @@ UNIT_PARAMETERS_rs_decoder := SYMBOLS_PER_CYCLE=1 SYMBOLS_PER_CYCLE=2
 # each bench's own pass line, where it is not BENCH PASS
 UNIT_PASS_LINE := BENCH PASS
 UNIT_PASS_LINE_circ_deinterleave := UNIT PASS
+UNIT_PASS_LINE_wobble_atip_speed := UNIT PASS
 
 UNIT_ERROR_LINE := ^(ERROR|FATAL|Error|Fatal|%Error|%Fatal)|BENCH FAIL|UNIT FAIL
 
