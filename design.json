@@ -78,6 +78,7 @@
       "+test=errors",
       "+test=efm_sync",
       "+test=atip",
+      "+test=atip_window",
       "+test=overrun",
       "+test=spi",
       "+test=resets",
