@@ -96,9 +96,16 @@ of the chip's testbench passed in both simulators on the integrated design.
        the constant latency L is stated, and the header is copied in one
        cycle.
      - Testbench ATIP run: every tag predicted from the rules, at most one
-       frame from the true position. Planned: the same position at 16x and
-       at 1x, and an ATIP update forced inside the header window.
-     - top-level run passes at 12x to 17x, 1x and the forced update not run
+       frame from the true position. Testbench atip_window run: every ATIP
+       boundary next to a frame start, each tag held to the rules for one
+       order or the other. Unit bench of the tag latch and header copy: nine
+       kinds of ATIP update at every cycle from 3 before to 3 after a frame
+       start, and over output-slot cycles 0 to 13 of the header copy. Unit
+       bench of the wobble path: one disc at 16x and at 1x, 949 frames, the
+       same tag at both speeds.
+     - top-level runs pass at 12x to 17x; unit benches pass at 1x and over
+       the whole window. At the top level the atip_window run reached only
+       offsets -1, +1 and +3 from a frame start, and 1x is not run there
    * - R7
      - The delay lines were never cleared. After a reset, soft reset, mbist
        or scan the first 111 or so frames reported false C2 errors, and the
