@@ -44,9 +44,10 @@ ci-own: place
 model-test:
 	python3 -m pytest -q tests -k model
 
-# sign-off's function checks on the RTL and bench: runs, coverage and mutants (pending rows keep a known miss open, not hidden)
+# sign-off's function checks on the RTL and bench: runs, coverage, mutants and the planted faults that the
+# unit benches must catch (pending rows keep a known miss open, not hidden)
 function:
-	signoff run signoff/berneray.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/berneray.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 flow: timing
 
