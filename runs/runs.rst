@@ -15,8 +15,10 @@ routed, ECO            4216358   ECO             1.109  0      0.056   6 edges  
 whole sign-off         f28b611   sign-off        1.306  0      0.029   -         6    665,490 (cells)
 sign-off, frozen RTL   486a85e   sign-off        1.240  0      0.027   -         0    667,398 (cells)
 sign-off, bond pads    0ee8d7f   sign-off        1.294  0      0.053   -         0    668,748 (cells)
+make signoff, clean    b35c68c   sign-off        1.294  0      0.053   -         0    668,748 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
-Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst.
+Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
+signoff_4.rst, mutants_2.rst.
 ``signoff.csv`` holds the main figures of the last whole run, written by ``signoff run --record``. The DRC column of a
 sign-off row counts the deck's failing rules.
