@@ -168,9 +168,9 @@ mbist simulations on the final netlist.
 Not signed off yet
 ------------------
 
-The RTL is frozen at commit 0ee8d7f. The last whole sign-off run, on the
-layout rebuilt from it (record in ``runs/signoff_3.rst``), gave SIGNOFF
-OPEN: 28 checks passed, among them slack in every mode and corner (1.29 ns
+The RTL is frozen at commit 0ee8d7f. ``make signoff``, run end to end from a
+clean checkout at commit b35c68c (record in ``runs/signoff_4.rst``), gave
+SIGNOFF OPEN: 29 checks passed, among them slack in every mode and corner (1.29 ns
 of setup slack, 0.05 ns of hold slack), equivalence with the synthesized
 netlist and the RTL, gate-level simulation, power and static drop (0.23% at
 the peak workload), DRC with density and LVS. The project's own checks
@@ -185,9 +185,11 @@ of the check, and the project's signal-layer check on the routed layout
 stands in for it.
 
 Also open, and not claimed: the ATIP CRC-14 polynomial and sync pattern
-are assumptions not checked against the recordable-disc standard, the tag
-rule is tested at 12x to 17x but not at 1x, no run forces an ATIP update
-into the header copy, and three mutants survive with no check that the
-specification supports (``runs/mutants_1.rst``).
+are assumptions not checked against the recordable-disc standard. The tag
+rule at 1x and ATIP updates at every cycle of the tag latch and header copy
+are tested only in unit testbenches, and the chip's testbench reaches three
+cycles of that window. Sign-off's mutant tally lists six survivors; unit
+testbenches catch four of them, and two change no output by reasoning that
+no tool has proved (``runs/mutants_2.rst``).
 The Liberty models leave out the exceptions with ``-through``
 or ``-to``, as described above.
