@@ -105,7 +105,10 @@ of the chip's testbench passed in both simulators on the integrated design.
        same tag at both speeds.
      - top-level runs pass at 12x to 17x; unit benches pass at 1x and over
        the whole window. At the top level the atip_window run reached only
-       offsets -1, +1 and +3 from a frame start, and 1x is not run there
+       offsets -1, +1 and +3 from a frame start, and 1x is not run there.
+       The testbench's window in which either order is accepted (120
+       channel bits before a frame start, 40 after) comes from the boundary
+       lag measured in RTL runs, not from a bound in the specification
    * - R7
      - The delay lines were never cleared. After a reset, soft reset, mbist
        or scan the first 111 or so frames reported false C2 errors, and the
