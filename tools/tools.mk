@@ -52,3 +52,39 @@ printf '%s\n' \
   "report_json: 'report.json'" \
   "log_file: 'equivalence.log'" > $(1)/job.yaml
 endef
+
+# Writes a unit's RTL reference for a comparison with a changed copy of the unit:
+# $(call unit_reference,FILE,TOP,RTL FILES)
+define unit_reference
+gatesyn ref --top $(2) --names slang --ignore-assertions -o $(1) $(3)
+endef
+
+# Writes the job that compares a unit's reference (in/reference.v) with a changed copy in Yosys gate
+# cells (in/candidate.v), cycle by cycle from the unit's reset, with the registers free so that the two
+# may hold different states. Each reset is active low. The copy has the unit's own clocks and resets, so
+# control_rule, which several clocks need off, has nothing to find here.
+# $(call unit_sequential_job,FOLDER,TOP,CLOCKS,RESETS)
+unit_job_empty :=
+unit_job_comma := ,
+unit_job_space := $(unit_job_empty) $(unit_job_empty)
+unit_job_list = $(subst $(unit_job_space),$(unit_job_comma) ,$(strip $(1)))
+
+define unit_sequential_job
+printf '%s\n' \
+  "input_paths: ['in/reference.v', 'in/candidate.v']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "mode: reset" \
+  "reset: {$(subst @,$(unit_job_space),$(call unit_job_list,$(addsuffix :@0,$(4))))}" \
+  "reset_cycles: 1" \
+  "coarse_cells: true" \
+  "fine_cells: both" \
+  "golden_x: free" \
+  "clock: [$(call unit_job_list,$(3))]" \
+  "control_rule: off" \
+  "threads: 4" \
+  "budget_wall_s: 300" \
+  "trace_vcd: 'difference.vcd'" \
+  "report_json: 'report.json'" \
+  "log_file: 'equivalence.log'" > $(1)/job.yaml
+endef
