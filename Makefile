@@ -20,6 +20,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views/bondpad_70x70.lib
 include tools/tools.mk
 include flow/own_checks.mk
 include tests/unit/unit.mk
+include tests/formal/formal.mk
 
 # open tools: KLayout's Python for the GDS, OpenROAD's GUI without a display for the picture
 KLAYOUT_PYTHON := $(PYTHON_EXE)
