@@ -189,7 +189,7 @@ are assumptions not checked against the recordable-disc standard. The tag
 rule at 1x and ATIP updates at every cycle of the tag latch and header copy
 are tested only in unit testbenches, and the chip's testbench reaches three
 cycles of that window. Sign-off's mutant tally lists six survivors; unit
-testbenches catch four of them, and two change no output by reasoning that
-no tool has proved (``runs/mutants_2.rst``).
+testbenches catch four of them, and two are proved to change no output of
+their unit (``runs/mutants_2.rst``).
 The Liberty models leave out the exceptions with ``-through``
 or ``-to``, as described above.

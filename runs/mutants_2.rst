@@ -7,8 +7,9 @@ testbench, and none of the six changes the chip's ports in a way that the
 specification bounds. Four of them change a unit's own behaviour, so we
 wrote the rule that each breaks into the specification, gave the unit's
 bench a check for it, and listed each mutation as a sign-off fault, which
-the named unit bench must fail on. Two change nothing that any unit or the
-chip can show.
+the named unit bench must fail on. The other two change no output of their
+unit from reset, and ``make formal-mutants`` (run at commit c041356, 2 minutes 8 seconds in all)
+proves it.
 
 ===  ==================================================  =====================================  ====================
 id   mutation                                            rule in the specification              answered by
@@ -24,8 +25,8 @@ id   mutation                                            rule in the specificati
                                                          first cell after a reset included
 99   every biphase cell sum starts at 2                  ATIP: the same rule, a tie reads as 1  ``make
                                                                                                 unit-atip_biphase``
-9    C2 search collects results four steps early         none: no output changes                reasoning below
-93   front end's toggle flag set during a channel reset  none: no output changes                reasoning below
+9    C2 search collects results four steps early         none: no output changes                proof below
+93   front end's toggle flag set during a channel reset  none: no output changes                proof below
 ===  ==================================================  =====================================  ====================
 
 How the unit checks work. The SPI bench feeds a channel's subcode input
@@ -67,5 +68,31 @@ clears the list, and at step 30 the hit register has just been cleared.
 Words never overlap, so the list is the same from step 31 on. In 93 the
 flag is only used together with ``core_valid``, which is 0 in every reset
 cycle and in the cycle after, by which time the flag has taken the same
-value as in the unchanged RTL. Neither argument is a proof: sign-off's own
-equivalence search did not decide them.
+value as in the unchanged RTL.
+
+Sign-off's own equivalence search did not decide either of them, so
+``make formal-mutants`` proves both at the unit, from reset, with every
+input free and none of the decoder's own assertions assumed. Each proof
+also runs on a wrong patch of its unit that does change an output, and
+must find the difference there.
+
+=========================  ============================================  ===========================  ========
+target                     engine                                        verdict                      time
+=========================  ============================================  ===========================  ========
+formal-mutant-93           equivalence checker, sequential from reset     equivalent                   1 s
+formal-mutant-93-wrong     same (``efm_locked`` set during a reset)       difference at efm_locked     1 s
+formal-mutant-9            model checker, k-induction over a miter        proved, induction depth 15   114 s
+formal-mutant-9-wrong      same (last input beat's bit 2 inverted)        counterexample at step 25    8 s
+=========================  ============================================  ===========================  ========
+
+The equivalence checker gave no answer on mutant 9 within its budget (461 s,
+no relation found between the registers), so an open model checker stands
+in for that one. Its property is stronger than equal outputs: every
+register except ``collect``, ``root_count`` and ``root_lane`` must be equal
+in every cycle, which lets the induction close, where equal outputs alone
+ran out of time in ABC's pdr. The C2 instance is taken with the chip's
+parameters at one symbol per cycle. The wrong patch for mutant 9 breaks the
+syndromes, and a wrong patch inside the collect logic itself broke the
+induction but gave no full counterexample within 20 minutes, so the proof
+is seen to fail only on the first. The four targets take about two minutes
+and are not part of CI.
