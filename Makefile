@@ -194,6 +194,17 @@ $(BUILD)/place/timing_%.txt: $(BUILD)/hash/timing
 	@mkdir -p $(BUILD)/logs
 	FLOW_MODE=$* $(LAYOUT) flow/timing.tcl > $(BUILD)/logs/timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/timing_$*.log; exit 1; }
 
+# Worst register-to-register setup paths on clk at the slow corner, one report a mode, on the final
+# layout with the slow parasitics of the last whole sign-off run
+.PHONY: register-paths
+REGISTER_PATHS := $(foreach mode,$(MODES),build/regpaths/$(mode).rpt)
+register-paths: $(REGISTER_PATHS)
+build/regpaths/%.rpt: $(BUILD)/eco/berneray.odb build/signoff/berneray/parasitics/slow_1p08V_125C.spef flow/register_paths.tcl
+	@mkdir -p $(@D)
+	PATHS_MODE=$* PATHS_SPEF=build/signoff/berneray/parasitics/slow_1p08V_125C.spef PATHS_REPORT=$@ \
+	  $(LAYOUT) flow/register_paths.tcl > build/regpaths/$*.log 2>&1 || { tail -20 build/regpaths/$*.log; exit 1; }
+	@grep "^paths:" build/regpaths/$*.log
+
 # floorplan and scan targets on the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/berneray.def \
