@@ -7,6 +7,7 @@
     "rtl/circ_schedule_pkg.sv",
     "rtl/atip_biphase.sv",
     "rtl/atip_crc.sv",
+    "rtl/atip_crc_serial.sv",
     "rtl/atip_framer.sv",
     "rtl/atip_position.sv",
     "rtl/atip_time_increment.sv",

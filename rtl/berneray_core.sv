@@ -62,6 +62,10 @@ module berneray_core
   logic [3:0]       atip_locked;
   logic [3:0]       atip_crc_error;
   logic [3:0]       atip_realigned;
+  logic             atip_custom;
+  logic [13:0]      atip_generator;
+  logic [13:0]      atip_check_mask;
+  logic [7:0]       atip_sync;
 
   // Deinterleave status
   logic [3:0]       overrun;
@@ -198,19 +202,23 @@ module berneray_core
   );
 
   wobble_atip u_wobble_0 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .clk_io         (clk_io),
-    .rst_io_n       (rst_io_n),
-    .channel_reset  (channel_soft_reset[0]),
-    .wobble         (wobble[0]),
-    .speed          (channel_speed[0]),
-    .frame_start    (frame_start[0]),
-    .atip_tag       (atip_tag[0]),
-    .atip_time      (atip_time[0]),
-    .atip_locked    (atip_locked[0]),
-    .atip_crc_error (atip_crc_error[0]),
-    .atip_realigned (atip_realigned[0])
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .clk_io          (clk_io),
+    .rst_io_n        (rst_io_n),
+    .channel_reset   (channel_soft_reset[0]),
+    .wobble          (wobble[0]),
+    .speed           (channel_speed[0]),
+    .frame_start     (frame_start[0]),
+    .atip_custom     (atip_custom),
+    .atip_generator  (atip_generator),
+    .atip_check_mask (atip_check_mask),
+    .atip_sync       (atip_sync),
+    .atip_tag        (atip_tag[0]),
+    .atip_time       (atip_time[0]),
+    .atip_locked     (atip_locked[0]),
+    .atip_crc_error  (atip_crc_error[0]),
+    .atip_realigned  (atip_realigned[0])
   );
 
   circ_deinterleave #(
@@ -289,19 +297,23 @@ module berneray_core
   );
 
   wobble_atip u_wobble_1 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .clk_io         (clk_io),
-    .rst_io_n       (rst_io_n),
-    .channel_reset  (channel_soft_reset[1]),
-    .wobble         (wobble[1]),
-    .speed          (channel_speed[1]),
-    .frame_start    (frame_start[1]),
-    .atip_tag       (atip_tag[1]),
-    .atip_time      (atip_time[1]),
-    .atip_locked    (atip_locked[1]),
-    .atip_crc_error (atip_crc_error[1]),
-    .atip_realigned (atip_realigned[1])
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .clk_io          (clk_io),
+    .rst_io_n        (rst_io_n),
+    .channel_reset   (channel_soft_reset[1]),
+    .wobble          (wobble[1]),
+    .speed           (channel_speed[1]),
+    .frame_start     (frame_start[1]),
+    .atip_custom     (atip_custom),
+    .atip_generator  (atip_generator),
+    .atip_check_mask (atip_check_mask),
+    .atip_sync       (atip_sync),
+    .atip_tag        (atip_tag[1]),
+    .atip_time       (atip_time[1]),
+    .atip_locked     (atip_locked[1]),
+    .atip_crc_error  (atip_crc_error[1]),
+    .atip_realigned  (atip_realigned[1])
   );
 
   circ_deinterleave #(
@@ -380,19 +392,23 @@ module berneray_core
   );
 
   wobble_atip u_wobble_2 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .clk_io         (clk_io),
-    .rst_io_n       (rst_io_n),
-    .channel_reset  (channel_soft_reset[2]),
-    .wobble         (wobble[2]),
-    .speed          (channel_speed[2]),
-    .frame_start    (frame_start[2]),
-    .atip_tag       (atip_tag[2]),
-    .atip_time      (atip_time[2]),
-    .atip_locked    (atip_locked[2]),
-    .atip_crc_error (atip_crc_error[2]),
-    .atip_realigned (atip_realigned[2])
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .clk_io          (clk_io),
+    .rst_io_n        (rst_io_n),
+    .channel_reset   (channel_soft_reset[2]),
+    .wobble          (wobble[2]),
+    .speed           (channel_speed[2]),
+    .frame_start     (frame_start[2]),
+    .atip_custom     (atip_custom),
+    .atip_generator  (atip_generator),
+    .atip_check_mask (atip_check_mask),
+    .atip_sync       (atip_sync),
+    .atip_tag        (atip_tag[2]),
+    .atip_time       (atip_time[2]),
+    .atip_locked     (atip_locked[2]),
+    .atip_crc_error  (atip_crc_error[2]),
+    .atip_realigned  (atip_realigned[2])
   );
 
   circ_deinterleave #(
@@ -471,19 +487,23 @@ module berneray_core
   );
 
   wobble_atip u_wobble_3 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .clk_io         (clk_io),
-    .rst_io_n       (rst_io_n),
-    .channel_reset  (channel_soft_reset[3]),
-    .wobble         (wobble[3]),
-    .speed          (channel_speed[3]),
-    .frame_start    (frame_start[3]),
-    .atip_tag       (atip_tag[3]),
-    .atip_time      (atip_time[3]),
-    .atip_locked    (atip_locked[3]),
-    .atip_crc_error (atip_crc_error[3]),
-    .atip_realigned (atip_realigned[3])
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .clk_io          (clk_io),
+    .rst_io_n        (rst_io_n),
+    .channel_reset   (channel_soft_reset[3]),
+    .wobble          (wobble[3]),
+    .speed           (channel_speed[3]),
+    .frame_start     (frame_start[3]),
+    .atip_custom     (atip_custom),
+    .atip_generator  (atip_generator),
+    .atip_check_mask (atip_check_mask),
+    .atip_sync       (atip_sync),
+    .atip_tag        (atip_tag[3]),
+    .atip_time       (atip_time[3]),
+    .atip_locked     (atip_locked[3]),
+    .atip_crc_error  (atip_crc_error[3]),
+    .atip_realigned  (atip_realigned[3])
   );
 
   circ_deinterleave #(
@@ -656,6 +676,10 @@ module berneray_core
     .overrun            (overrun),
     .c1_unclean         (c1_unclean),
     .c2_failed          (c2_failed),
+    .atip_custom        (atip_custom),
+    .atip_generator     (atip_generator),
+    .atip_check_mask    (atip_check_mask),
+    .atip_sync          (atip_sync),
     .mbist_start        (mbist_start),
     .mbist_busy         (mbist_busy),
     .mbist_done         (mbist_done),

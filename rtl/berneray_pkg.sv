@@ -40,6 +40,13 @@ package berneray_pkg;
   localparam logic [6:0] ADDRESS_MBIST_CONTROL = 7'h04;
   localparam logic [6:0] ADDRESS_MBIST_STATUS = 7'h05;
   localparam logic [6:0] ADDRESS_MBIST_FAIL = 7'h06;
+  localparam logic [6:0] ADDRESS_ATIP_CONTROL = 7'h07;
+  localparam logic [6:0] ADDRESS_ATIP_GENERATOR_LOW = 7'h08;
+  localparam logic [6:0] ADDRESS_ATIP_GENERATOR_HIGH = 7'h09;
+  localparam logic [6:0] ADDRESS_ATIP_CHECK_MASK_LOW = 7'h0A;
+  localparam logic [6:0] ADDRESS_ATIP_CHECK_MASK_HIGH = 7'h0B;
+  localparam logic [6:0] ADDRESS_ATIP_SYNC = 7'h0C;
+  localparam logic [6:0] ADDRESS_REVISION = 7'h0D;
 
   // Channel n registers sit at 0x10 + 0x10*n plus these offsets
   localparam logic [6:0] ADDRESS_CHANNEL_BASE = 7'h10;
@@ -61,6 +68,12 @@ package berneray_pkg;
   localparam logic [4:0] SPEED_DEFAULT = 5'd16;
   localparam logic [4:0] SPEED_MIN = 5'd1;
   localparam logic [4:0] SPEED_MAX = 5'd17;
+  localparam logic [7:0] REVISION = 8'h02;
+
+  // ATIP check of release 1.0, the reset values of the ATIP registers
+  localparam logic [13:0] ATIP_GENERATOR_DEFAULT = 14'h1495;
+  localparam logic [13:0] ATIP_CHECK_MASK_DEFAULT = 14'h3FFF;
+  localparam logic [7:0] ATIP_SYNC_DEFAULT = 8'hE8;
 
   // CH_STATUS bits
   localparam int STATUS_EFM_LOCKED = 0;

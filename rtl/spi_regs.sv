@@ -29,6 +29,10 @@ module spi_regs
   input  logic [3:0]       overrun,
   input  logic [3:0]       c1_unclean,
   input  logic [3:0]       c2_failed,
+  output logic             atip_custom,
+  output logic [13:0]      atip_generator,
+  output logic [13:0]      atip_check_mask,
+  output logic [7:0]       atip_sync,
   output logic             mbist_start,
   input  logic             mbist_busy,
   input  logic             mbist_done,
@@ -146,6 +150,32 @@ module spi_regs
           default: ;
         endcase
       end
+    end
+  end
+
+  // ATIP check registers
+  // A write lands only while every channel is held in soft reset, as for an mbist start, so no
+  // framer ever sees its setting change in the middle of a frame or between two byte writes.
+  logic atip_write;
+
+  assign atip_write = write_strobe && write_global && (channel_reset == 4'hF);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      atip_custom     <= 1'b0;
+      atip_generator  <= ATIP_GENERATOR_DEFAULT;
+      atip_check_mask <= ATIP_CHECK_MASK_DEFAULT;
+      atip_sync       <= ATIP_SYNC_DEFAULT;
+    end else if (atip_write) begin
+      case (write_address[3:0])
+        ADDRESS_ATIP_CONTROL[3:0]: atip_custom <= write_data[0];
+        ADDRESS_ATIP_GENERATOR_LOW[3:0]: atip_generator[7:0] <= write_data;
+        ADDRESS_ATIP_GENERATOR_HIGH[3:0]: atip_generator[13:8] <= write_data[5:0];
+        ADDRESS_ATIP_CHECK_MASK_LOW[3:0]: atip_check_mask[7:0] <= write_data;
+        ADDRESS_ATIP_CHECK_MASK_HIGH[3:0]: atip_check_mask[13:8] <= write_data[5:0];
+        ADDRESS_ATIP_SYNC[3:0]: atip_sync <= write_data;
+        default: ;
+      endcase
     end
   end
 
@@ -292,6 +322,13 @@ module spi_regs
       ADDRESS_IRQ_STATUS[3:0]: global_value = {3'b000, mbist_done_pending, channel_pending};
       ADDRESS_MBIST_STATUS[3:0]: global_value = mbist_status;
       ADDRESS_MBIST_FAIL[3:0]: global_value = mbist_fail_map;
+      ADDRESS_ATIP_CONTROL[3:0]: global_value = {7'b0000000, atip_custom};
+      ADDRESS_ATIP_GENERATOR_LOW[3:0]: global_value = atip_generator[7:0];
+      ADDRESS_ATIP_GENERATOR_HIGH[3:0]: global_value = {2'b00, atip_generator[13:8]};
+      ADDRESS_ATIP_CHECK_MASK_LOW[3:0]: global_value = atip_check_mask[7:0];
+      ADDRESS_ATIP_CHECK_MASK_HIGH[3:0]: global_value = {2'b00, atip_check_mask[13:8]};
+      ADDRESS_ATIP_SYNC[3:0]: global_value = atip_sync;
+      ADDRESS_REVISION[3:0]: global_value = REVISION;
       default: global_value = 8'h00;
     endcase
   end
