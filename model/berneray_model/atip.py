@@ -15,15 +15,51 @@ FRAME_CHANNEL_BITS = 84
 EFM_FRAMES_PER_ATIP_FRAME = 98
 
 
-def crc14(data_bits):
-    """Check bits c13..c0 (bit 13 of the result first) of 24 data bits d23 first, before inversion."""
+def crc14(data_bits, generator=CRC_POLYNOMIAL & CRC_MASK):
+    """Check bits c13..c0 (bit 13 of the result first) of 24 data bits d23 first, before inversion.
+
+    The generator gives the coefficients of x^13 down to x^0, with x^14 implied, and the register
+    starts at zero, as in the chip's bit-serial register.
+    """
     register = 0
     for bit in data_bits:
         feedback = ((register >> 13) & 1) ^ bit
         register = (register << 1) & CRC_MASK
         if feedback:
-            register ^= CRC_POLYNOMIAL & CRC_MASK
+            register ^= generator & CRC_MASK
     return register
+
+
+def cells_value(cells):
+    """An 8-cell pattern as a byte, the first cell in bit 7."""
+    return sum(cell << (7 - i) for i, cell in enumerate(cells))
+
+
+@dataclass(frozen=True)
+class AtipCheck:
+    """One setting of the ATIP check: generator, mask on the received check bits, sync pattern.
+
+    The disc carries the recomputed check bits XOR the mask, so a frame passes when its received
+    check bits XOR the mask equal the recomputed ones. The sync is the pattern after a low level,
+    and the one after a high level is its complement. The defaults are release 1.0's fixed check.
+    """
+
+    generator: int = CRC_POLYNOMIAL & CRC_MASK
+    check_mask: int = CRC_MASK if CRC_INVERTED else 0
+    sync: int = cells_value(SYNC_AFTER_LOW)
+
+    def sync_after(self, level):
+        cells = tuple((self.sync >> (7 - i)) & 1 for i in range(8))
+        return tuple(1 - cell for cell in cells) if level else cells
+
+    def check_bits(self, data):
+        return crc14(data, self.generator) ^ self.check_mask
+
+    def passes(self, data, received):
+        return crc14(data, self.generator) == received ^ self.check_mask
+
+
+FIXED_CHECK = AtipCheck()
 
 
 def crc14_equations():
@@ -64,12 +100,10 @@ def data_bits(time):
     return bits
 
 
-def frame_bits(time, corrupt_crc=False):
+def frame_bits(time, corrupt_crc=False, check_setting=FIXED_CHECK):
     """The 38 data and CRC bits of one ATIP frame as sent on the disc."""
     bits = data_bits(time)
-    check = crc14(bits)
-    if CRC_INVERTED:
-        check ^= CRC_MASK
+    check = check_setting.check_bits(bits)
     if corrupt_crc:
         check ^= 1
     return bits + [(check >> (13 - i)) & 1 for i in range(14)]
@@ -82,16 +116,17 @@ def is_time(time):
 class AtipEncoder:
     """Biphase-mark channel levels, two per ATIP bit cell."""
 
-    def __init__(self):
+    def __init__(self, check_setting=FIXED_CHECK):
+        self.check_setting = check_setting
         self.level = 0
         self.levels = [0]
 
     def encode_frame(self, time, corrupt_crc=False):
         start = len(self.levels)
-        sync = SYNC_AFTER_LOW if self.level == 0 else SYNC_AFTER_HIGH
+        sync = self.check_setting.sync_after(self.level)
         self.levels.extend(sync)
         self.level = sync[-1]
-        for bit in frame_bits(time, corrupt_crc):
+        for bit in frame_bits(time, corrupt_crc, self.check_setting):
             self.level ^= 1
             self.levels.append(self.level)
             if bit:
@@ -118,16 +153,16 @@ class AtipDecoder:
     sync drops the lock. A biphase violation inside the data fails the frame like a CRC error.
     """
 
-    def __init__(self, syncs_to_lock=2, miss_limit=2):
+    def __init__(self, syncs_to_lock=2, miss_limit=2, check_setting=FIXED_CHECK):
         self.syncs_to_lock = syncs_to_lock
         self.miss_limit = miss_limit
+        self.check_setting = check_setting
 
     def _is_sync(self, levels, position):
         window = tuple(levels[position:position + 8])
         if position == 0 or len(window) < 8:
             return False
-        before = levels[position - 1]
-        return window == (SYNC_AFTER_LOW if before == 0 else SYNC_AFTER_HIGH)
+        return window == self.check_setting.sync_after(levels[position - 1])
 
     def _read(self, levels, start, inserted):
         bits = []
@@ -144,11 +179,9 @@ class AtipDecoder:
         received = 0
         for bit in bits[24:]:
             received = (received << 1) | bit
-        expected = crc14(data)
-        if CRC_INVERTED:
-            expected ^= CRC_MASK
+        passed = self.check_setting.passes(data, received)
         time = tuple(sum(data[8 * k + i] << (7 - i) for i in range(8)) for k in range(3))
-        return AtipFrame(start, inserted, int(good and received == expected), time)
+        return AtipFrame(start, inserted, int(good and passed), time)
 
     def _next_sync(self, levels, first, last):
         for position in range(first, min(last, len(levels) - 8) + 1):
