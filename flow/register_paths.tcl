@@ -31,12 +31,17 @@ if {[llength $launch_pins] == 0 || [llength $sram_clocks] != 8} {
 
 # Candidates are searched deep, because the reset and SPI crossings under a maximum delay share
 # the path group. Kept: three distinct endpoints timed from clk to clk by a setup check.
+set search_depth [expr {[info exists ::env(PATHS_DEPTH)] ? $::env(PATHS_DEPTH) : 20000}]
 set candidates [find_timing_paths -path_delay max -from [concat $launch_pins $sram_clocks] \
-    -to [concat $capture_pins $sram_inputs] -group_path_count 2000 -endpoint_path_count 1 \
+    -to [concat $capture_pins $sram_inputs] -group_path_count $search_depth -endpoint_path_count 1 \
     -unique_paths_to_endpoint]
 set kept {}
+set slacks {}
 foreach path_end $candidates {
-    if {[$path_end is_path_delay] || ![$path_end is_check]} {
+    lappend slacks [get_property $path_end slack]
+    # recovery checks at the reset pins are not setup paths
+    if {[$path_end is_path_delay] || ![$path_end is_check]
+        || [string match */RESET_B [get_full_name [get_property $path_end endpoint]]]} {
         continue
     }
     if {[get_full_name [get_property $path_end startpoint_clock]] ne "clk"
@@ -50,6 +55,20 @@ if {[llength $kept] < 3} {
     error "fewer than three register paths on clk in mode $mode"
 }
 set kept [lrange [lsort -real -index 0 $kept] 0 2]
+
+# The search returns each path group worst first, one group after another, so a group starts where
+# the slack drops. A path left out of a full group is no worse than that group's last one, so the
+# three kept paths stand only if none is beyond the last path of a full group.
+set group_start 0
+for {set index 1} {$index <= [llength $slacks]} {incr index} {
+    if {$index == [llength $slacks] || [lindex $slacks $index] < [lindex $slacks [expr {$index - 1}]]} {
+        if {$index - $group_start >= $search_depth
+            && [lindex $kept end 0] > [lindex $slacks [expr {$index - 1}]]} {
+            error "the search stopped at $search_depth paths of a group before the third register path of mode $mode"
+        }
+        set group_start $index
+    }
+}
 set output [open $report w]
 close $output
 foreach path $kept {
