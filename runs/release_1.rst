@@ -85,7 +85,12 @@ routing check's layer bar, which counts the chip's 48 signal port pins on the bo
 nets above Metal5. No other check failed, and the figures equal those of ``make signoff``. The release
 therefore stands with that item open, and the design is not signed off while it stands.
 
-Two notes of the release run's DRC are not judged anywhere else. The kit's extra rules were not run,
-because the command leaves them out above 10,000 cells. The 864 markers where a bond pad meets its I/O
-cell lie inside the kit's own cells, which are black boxes to the check, and were not counted. We did
-not look into either further.
+Two notes of the release run's DRC are not judged anywhere else. The kit's extra rules were not run
+there, because the command leaves them out of a release above 10,000 cells. A whole run outside
+``--release`` runs them: the record run of ``runs/signoff_5.rst`` (4a0ca01, whose routed DEF the
+release reproduced byte for byte) reports ``ran 863 KLayout rules, density`` with six extra decks
+(``drc/extra0.drc`` to ``extra5.drc``) beside the main ones and no marker, against 591 rules in the
+``--release`` run. The release's own ``make signoff`` ran them as well, which its 2,007 s of DRC
+against 1,084 s shows, but its report was emptied when ``--release`` ran in the same folder, so its
+rule count was not kept. The 864 markers where a bond pad meets its I/O cell lie inside the kit's own
+cells, which are black boxes to the check, and were not counted. We did not look into them further.
