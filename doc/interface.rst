@@ -375,6 +375,35 @@ below.
      - R
      - 0x00
      - bit k: SRAM k failed (k = 2·channel, plus 1 for SRAM B)
+   * - 0x07
+     - ``ATIP_CONTROL``
+     - RW
+     - 0x00
+     - bit 0 ``custom``: 0 selects the fixed ATIP check, 1 the three
+       registers below
+   * - 0x08, 0x09
+     - ``ATIP_GENERATOR``
+     - RW
+     - 0x1495
+     - CRC generator, coefficients of x^13 (bit 13) down to x^0 (bit 0),
+       with x^14 implied. Low byte first
+   * - 0x0A, 0x0B
+     - ``ATIP_CHECK_MASK``
+     - RW
+     - 0x3FFF
+     - XORed onto the 14 received check bits before the compare. Low byte
+       first
+   * - 0x0C
+     - ``ATIP_SYNC``
+     - RW
+     - 0xE8
+     - ATIP sync after a low level, first cell in bit 7. The sync after a
+       high level is its complement
+   * - 0x0D
+     - ``REVISION``
+     - R
+     - 0x02
+     - constant, revision B (release 1.0 reads 0x00 here)
    * - 0x10 + 0x10·n
      - ``CH_SPEED``
      - RW
@@ -467,6 +496,20 @@ writing 1. ``irq`` is 1 while any ``IRQ_STATUS`` bit is set whose ``IRQ_ENABLE``
 is also set, and it is registered on ``clk_io``. A channel in soft reset holds its
 sticky bits and its counters at 0.
 
+The ATIP registers at 0x07 to 0x0C take a write only while all four
+``CHANNEL_RESET`` bits are 1, the same condition as an mbist start. Any other
+write to them is ignored and leaves no trace, so software should read the
+value back. Reads always return the registers. The high bytes at 0x09 and
+0x0B hold bits 13:8 in their bits 5:0. Their bits 7:6 read 0 and are
+ignored on write. Because every channel is held while the registers change,
+a framer never sees a half-written 16-bit value. With ``custom`` at 0 the
+other three registers have no effect, and the chip behaves exactly as
+release 1.0. The specification's ATIP section describes the check that they
+program. For example, to check a disc against a generator of 0x2C1B, a mask
+of 0x1234 and a sync of 0xB8, software writes 0x0F to ``CHANNEL_RESET``,
+then 0x1B, 0x2C, 0x34, 0x12 and 0xB8 to 0x08 to 0x0C, then 0x01 to
+``ATIP_CONTROL``, and then releases the channels.
+
 An mbist start is refused, with ``MBIST_STATUS`` bit 3 set and nothing
 started, unless all four ``CHANNEL_RESET`` bits are 1. An accepted start
 clears done, fail, refused and ``MBIST_FAIL``, and sets busy. The test runs
@@ -506,6 +549,15 @@ Where requests meet
    * - A write to ``CHANNEL_RESET`` while mbist runs
      - The register takes the value, but the channels stay held until mbist
        has finished, and then follow the register.
+   * - A write to 0x07 to 0x0C while any ``CHANNEL_RESET`` bit is 0
+     - Ignored. The register keeps its value, and no status bit is set.
+   * - A write to 0x07 to 0x0C in the transfer right after a write of
+       ``CHANNEL_RESET``
+     - Judged by the value just written, because the first write has
+       landed before the second's data is complete.
+   * - A write to 0x07 to 0x0C while mbist runs
+     - Follows the ``CHANNEL_RESET`` register, not the hold that mbist
+       puts on the channels. It lands only if all four register bits are 1.
    * - A read of ``CH_ATIP_TIME``, ``CH_C1_COUNT`` or ``CH_C2_COUNT`` while
        the value changes
      - The first byte is read and the rest copied in the same ``clk``

@@ -217,6 +217,53 @@ frozen RTL (commit 0ee8d7f): 35,791 instances with pads, bond pads and SRAMs,
 35,651 of them logic cells, 5,428 registers and 0.544 mm\ :sup:`2` of logic, 15% over
 the plan. No function was added or removed for the count.
 
+Revision B adds the programmable ATIP check: a 14-bit serial CRC register
+and its compare in each of the four framers (56 registers) and the ATIP
+registers in ``spi_regs`` (37 registers). Their budget was about 600 cells
+and 10,000 um\ :sup:`2`. The layout adds about 800 spare cells, and the
+ceiling of 62,000 cells stays. The first Revision B synthesis (``make
+synth`` at commit 487c282, slow corner, functional constraints) is compared
+below with the release 1.0 RTL (commit 5999e18) put through the same
+synthesis in the same session. Its release 1.0 counts are 48 cells below
+those recorded at the freeze for the same RTL, which came from an earlier
+synthesis run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip synthesis, slow corner
+     - Release 1.0 RTL
+     - Revision B RTL
+     - Difference
+   * - instances, with 66 pads, 66 bond pads and 8 SRAMs
+     - 35,743
+     - 36,519
+     - 776
+   * - logic cells
+     - 35,603
+     - 36,379
+     - 776
+   * - registers
+     - 5,428
+     - 5,521
+     - 93
+   * - standard-cell area
+     - 543,648 um\ :sup:`2`
+     - 555,363 um\ :sup:`2`
+     - 11,716 um\ :sup:`2`
+
+The new logic comes to 776 cells and 11,716 um\ :sup:`2`, 29% and 17% over
+the budget, with exactly the 93 planned registers. Synthesized alone for
+area in the same session, a framer grows by 143 cells (2,112
+um\ :sup:`2`) and ``spi_regs`` by 295 cells (3,859 um\ :sup:`2`). The
+``spi_regs`` figure holds the read multiplexer's seven new entries and 24
+new register bits that reset to 1, which the synthesis reports as held in
+their complement by the kit's reset-to-0 flip-flops. The budget is
+corrected to these figures, and no function was cut to meet it. In the
+outline of release 1.0 (2,273,913 um\ :sup:`2` of core) the logic and SRAM
+area give a starting utilization of 52.45% before scan and spare cells,
+against 51.96% at the freeze.
+
 Front end
 ---------
 
@@ -668,8 +715,8 @@ many of those cycles as it was 0, so a tie gives 1.
 An ATIP frame is 84 cells, that is 8 sync cells and 38 bits (24 time bits
 d23 first, then 14 check bits c13 first). The time is minute, second and
 frame as BCD bytes, most significant bit first. The sync breaks the biphase
-rule, so data cannot imitate it. We take the sync as the last 8 cells
-reading 11101000 or 00010111.
+rule, so data cannot imitate it. With the fixed check we take the sync as
+the last 8 cells reading 11101000 or 00010111.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +786,55 @@ it against a bit-serial CRC.
 
 The generator, the inversion and the sync pattern were not found in any
 stored source of the CD-R standard and must be checked against its clause
-"Frame format" before tape-out. The reference model keeps all three in one
-place, so a correction changes one line there and the table above.
+"Frame format" before tape-out. The reference model keeps all three in one place, so a
+correction changes one line there and the table above. Revision B lets
+software correct all three on the chip, as described below.
+
+Programmable check
+~~~~~~~~~~~~~~~~~~
+
+``ATIP_CONTROL`` selects the check. With ``custom`` at 0 (the reset value)
+each framer uses the fixed sync patterns and the parallel check above,
+exactly as in release 1.0, and the other ATIP registers have no effect.
+With ``custom`` at 1 three things change in every channel's framer:
+
+- The sync is found where the last 8 cells equal ``ATIP_SYNC`` or its
+  complement, in either polarity as with the fixed patterns.
+- A bit-serial CRC register (``atip_crc_serial``) replaces the parallel
+  equations. It is cleared at every frame alignment and by a channel soft
+  reset, and it takes each of the 24 time bits in the cycle in which the
+  framer shifts that bit in, d23 first. For each bit the feedback is
+  bit 13 of the register XOR the data bit, the register moves up by one
+  place with a 0 into bit 0, and the generator is XORed onto it when the
+  feedback is 1. The check bits that follow the time do not enter it.
+- At the end of the frame the 14 received check bits are XORed with
+  ``ATIP_CHECK_MASK`` and compared with the register. The frame is CRC-good
+  when they are equal.
+
+``crc_good`` is registered at the frame's last cell in both settings, in
+the same cycle, so ATIP lock, the time updates and the position tags fall
+on the same cycles whichever check is selected. With the reset values of
+the registers (generator 0x1495, mask 0x3FFF, sync 0xE8) the programmable
+check gives the same verdict as the fixed one for every frame, because the
+parallel equations are the same division with the first time bit first.
+The register only shifts while ``custom`` is 1, so it stays still in the
+fixed setting.
+
+The mask is what the disc carries on top of the plain remainder. An
+inverted check is a mask of 0x3FFF and a plain one a mask of 0. Because the
+message is always 24 bits long, a register that starts from a non-zero
+value S only adds a constant to the remainder, namely the remainder that S
+leaves after 24 zero bits, so such a code is also checked by folding that
+constant into the mask. The reference model's tests show this for one
+start value and generator.
+
+A generator of 0x0000 makes the CRC x^14. The register then stays at 0, and
+a frame passes exactly when its received check bits equal the mask, whatever
+its time bits are. This is a legal setting with no protection of the time.
+
+The programmable check does not cover a different bit order, frame length
+or field layout of the ATIP frame. Those remain a risk of the integration
+notes.
 
 Position tag
 ------------
