@@ -224,9 +224,10 @@ and 10,000 um\ :sup:`2`. The layout adds about 800 spare cells, and the
 ceiling of 62,000 cells stays. The first Revision B synthesis (``make
 synth`` at commit 487c282, slow corner, functional constraints) is compared
 below with the release 1.0 RTL (commit 5999e18) put through the same
-synthesis in the same session. Its release 1.0 counts are 48 cells below
-those recorded at the freeze for the same RTL, which came from an earlier
-synthesis run.
+synthesis in the same session. The table counts cells as the synthesis log
+does. The 35,651 above is sign-off's count of the same release 1.0 netlist
+(its ``synth_cells`` figure), which counts differently, and the two are not
+mixed below.
 
 .. list-table::
    :header-rows: 1
