@@ -8,17 +8,9 @@ read_mode_constraints func
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 
-# core size from the starting utilization
+# fixed outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match PAD* [$master getType]] || [$master getType] eq "COVER"} {
-        continue
-    }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
 set site "NULL"
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $core_site]] ne "NULL"} {
@@ -26,29 +18,23 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set side [expr {sqrt($cell_area / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-
-# The die grows past the core's margins when the longest pad edge needs more room, with at least
-# 1 um of filler between neighbouring pads.
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+# The die must still hold the longest pad edge, with at least 1 um of filler between neighbouring pads.
+lassign $die_area die_left die_bottom die_right die_top
+set die_side [expr {$die_right - $die_left}]
 set pads_across [expr {max([llength $pads_north], [llength $pads_south], [llength $pads_west], [llength $pads_east])}]
 set ring_depth [expr {$seal_ring_offset + $bond_pad_size + $pad_depth}]
-set pad_limited [expr {2 * $ring_depth + $pads_across * ($pad_width + 1.0) + 1.0}]
-set die_side [expr {ceil(max($core_width, $core_height) + 2 * $core_margin)}]
-set die_side [expr {max($die_side, ceil($pad_limited))}]
-set core_x [expr {round(($die_side - $core_width) / 2 / 30.24) * 30.24}]
-set core_y [expr {round(($die_side - $core_height) / 2 / 30.24) * 30.24}]
-initialize_floorplan -site $core_site -die_area [list 0 0 $die_side $die_side] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+if {$die_side < 2 * $ring_depth + $pads_across * ($pad_width + 1.0) + 1.0} {
+    error "a die of $die_side um is too small for $pads_across pads on one edge"
+}
+initialize_floorplan -site $core_site -die_area $die_area -core_area $core_area
 file mkdir $::env(FLOW_BUILD)/floorplan
 set sizes [open $::env(FLOW_BUILD)/floorplan/core.txt w]
-puts $sizes [format "core %.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts $sizes [format "die %.3f %.3f %.3f %.3f" 0 0 $die_side $die_side]
+puts $sizes [format "core %.3f %.3f %.3f %.3f" {*}$core_area]
+puts $sizes [format "die %.3f %.3f %.3f %.3f" {*}$die_area]
 close $sizes
-puts [format "floorplan: cells and SRAMs %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um, utilization %.3f" \
-    $cell_area $core_width $core_height $die_side $die_side [expr {$cell_area / $core_width / $core_height}]]
 
 # Tracks on the cell grid: 0.48 um across and 0.42 um up, so that every pin of a row cell sits on a
 # track of each layer.
@@ -72,6 +58,24 @@ global_connect
 
 source flow/pads.tcl
 source flow/macros.tcl
+
+# Starting utilization: cells as synthesized and SRAMs over the fixed core
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] && [$master getType] ne "BLOCK"} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set utilization [expr {$cell_area / $core_width / $core_height}]
+puts [format "floorplan: cells and SRAMs %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+    $cell_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error [format "starting utilization %.2f%% is over the %.0f%% that the fixed outline allows" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+
 source flow/scan_swap.tcl
 global_connect
 source flow/power.tcl

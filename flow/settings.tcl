@@ -23,12 +23,13 @@ set mode_constraints [dict create \
     shift {constraints/shift.sdc}]
 
 # floorplan
-set core_utilization 0.52
-set utilization_tolerance 0.01
+# Release 1.0's outline, held so that the die keeps its area goal, its pad ring and its SRAM rows.
+set core_area {362.88 362.88 1870.08 1871.10}
+set die_area {0 0 2234 2234}
+# Cells and SRAMs over the core before scan. Release 1.0 started at 51.96% and grew by 5.3
+# points with scan, the tree and repair, so 55% still places under the density of 0.62.
+set max_utilization 0.55
 set core_site CoreSite
-# Die edge to core edge: 70 um seal ring, 70 um bond pad, 180 um pad and the core ring. A multiple of
-# 30.24 um puts the core corner on the grid of the rows and of every routing layer's tracks.
-set core_margin 362.88
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
 set pad_depth 180.0

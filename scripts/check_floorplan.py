@@ -179,24 +179,30 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(failures, floorplan, masters, settings, core):
+def check_utilization(failures, floorplan, masters, settings, core, die):
     width, height = core[2] - core[0], core[3] - core[1]
+    fixed_core = [float(value) for value in settings["core_area"]]
+    fixed_die = [float(value) for value in settings["die_area"]]
+    failures.check(all(abs(a - b) < 0.001 for a, b in zip(core, fixed_core)),
+                   f"core {core} equal to the fixed outline {fixed_core}")
+    failures.check(all(abs(a - b) < 0.001 for a, b in zip(die, fixed_die)),
+                   f"die {die} equal to the fixed outline {fixed_die}")
     rows = floorplan["rows"]
     inside = all(core[0] - 0.01 <= r[0] and r[2] <= core[2] + 0.01 and core[1] - 0.01 <= r[1] and r[3] <= core[3] + 0.01
                  for r in rows)
     failures.check(bool(rows) and inside, f"{len(rows)} placement rows inside the core")
+    # scan flops count as the flops they replaced
     swapped_back = dict(zip(settings["scan_swaps"][1::2], settings["scan_swaps"][0::2]))
     area = 0.0
     for component in floorplan["components"].values():
         master = swapped_back.get(component["master"], component["master"])
         if masters[master]["class"].startswith(("CORE", "BLOCK")):
             area += masters[master]["size"][0] * masters[master]["size"][1]
-    target = float(settings["core_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    most = float(settings["max_utilization"])
     utilization = area / (width * height)
-    failures.check(abs(utilization - target) <= tolerance,
-                   f"starting utilization {utilization:.4f} (cells and SRAMs {area:.0f} um2 of a core of "
-                   f"{width:.2f} x {height:.2f} um), target {target} within {tolerance}")
+    failures.check(utilization <= most,
+                   f"starting utilization {utilization:.4f} (cells and SRAMs {area:.0f} um2 in a core of "
+                   f"{width:.2f} x {height:.2f} um), at most {most}")
     failures.check(abs(width - height) <= 0.01 * width, f"core near square: {width:.2f} x {height:.2f} um")
     return core
 
@@ -418,7 +424,7 @@ def main():
              for line in Path(args.core).read_text().splitlines() if line.strip()}
     core = boxes["core"]
     failures.check(boxes["die"] == placed["die"], f"die {placed['die']} as the floorplan drew it")
-    check_utilization(failures, floorplan, masters, settings, core)
+    check_utilization(failures, floorplan, masters, settings, core, boxes["die"])
     check_macros(failures, placed, masters, core, settings)
     check_pads(failures, placed, masters)
     check_chains(failures, placed, masters, args.chains, settings)

@@ -10,11 +10,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def run_check(build, placed, chains):
+def run_check(build, placed, chains, core=None, settings=None):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
                "--floorplan", str(build / "floorplan" / "berneray.def"), "--placed", str(placed),
-               "--chains", str(chains), "--core", str(build / "floorplan" / "core.txt"),
-               "--settings", str(ROOT / "flow" / "settings.tcl")]
+               "--chains", str(chains), "--core", str(core or build / "floorplan" / "core.txt"),
+               "--settings", str(settings or ROOT / "flow" / "settings.tcl")]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -59,6 +59,21 @@ def end_chain_on_synchronizer(chains):
     return "\n".join(lines) + "\n"
 
 
+def move_core(text):
+    """Shifts the core one site east of the fixed outline."""
+    words = text.splitlines()[0].split()
+    assert words[0] == "core", "core.txt does not start with the core"
+    moved = [words[0]] + [f"{float(value) + (0.48 if index % 2 == 0 else 0.0):.3f}" for index, value in enumerate(words[1:])]
+    return "\n".join([" ".join(moved)] + text.splitlines()[1:]) + "\n"
+
+
+def lower_utilization(text):
+    """Sets the highest starting utilization below the layout's."""
+    changed, count = re.subn(r"^set max_utilization \S+$", "set max_utilization 0.50", text, flags=re.M)
+    assert count == 1, "no max_utilization in the settings"
+    return changed
+
+
 def main():
     build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "flow"
     placed = build / "place" / "berneray.def"
@@ -86,6 +101,21 @@ def main():
             listing = chains.read_text()
             bad_chains.write_text(change_chains(listing) if change_chains else listing)
             code, output = run_check(build, bad_placed, bad_chains)
+            caught = code == 1 and re.search(expected, output) is not None
+            print(f"{name}: exit {code}, {'caught' if caught else 'NOT caught'}")
+            if not caught:
+                failures.append(f"{name} was not caught:\n" + output)
+
+        inputs = [
+            ("core off the fixed outline", "core.txt", build / "floorplan" / "core.txt", move_core,
+             r"FAIL  core \S+ \S+ \S+ \S+ equal to the fixed outline"),
+            ("utilization over its most", "settings.tcl", ROOT / "flow" / "settings.tcl", lower_utilization,
+             r"FAIL  starting utilization \S+ .*, at most 0.5"),
+        ]
+        for name, file_name, source, change, expected in inputs:
+            bad = Path(folder) / file_name
+            bad.write_text(change(source.read_text()))
+            code, output = run_check(build, placed, chains, **{"core" if file_name == "core.txt" else "settings": bad})
             caught = code == 1 and re.search(expected, output) is not None
             print(f"{name}: exit {code}, {'caught' if caught else 'NOT caught'}")
             if not caught:
