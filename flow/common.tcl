@@ -29,7 +29,60 @@ proc read_mode_constraints {mode {timing_mode ""}} {
     }
 }
 
+# The spare cells must stand as the floorplan left them: every one there, of its master, in its
+# place, fixed, and the gates and ties dont_touch.
+proc check_spares {} {
+    global spare_prefix spare_flop
+    set block [ord::get_db_block]
+    set path $::env(FLOW_BUILD)/floorplan/spares.txt
+    if {![file exists $path]} {
+        error "spares: no record $path"
+    }
+    set file [open $path]
+    set planned [split [string trim [read $file]] "\n"]
+    close $file
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            incr found
+        }
+    }
+    set wrong {}
+    foreach line $planned {
+        lassign $line name master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend wrong "$name removed"
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend wrong "$name is [[$inst getMaster] getName]"
+        }
+        if {$inst_x != $x || $inst_y != $y || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+            lappend wrong "$name moved"
+        }
+        if {$master ne $spare_flop && ![$inst isDoNotTouch]} {
+            lappend wrong "$name not dont_touch"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && $pin ni {SCD SCE}} {
+                lappend wrong "$name/$pin open"
+            }
+        }
+    }
+    if {$found != [llength $planned]} {
+        lappend wrong "$found cells named ${spare_prefix}*, [llength $planned] planned"
+    }
+    if {[llength $wrong]} {
+        error "spares: [llength $wrong] faults, such as [lrange $wrong 0 4]"
+    }
+    puts "spares: [llength $planned] cells as placed in the floorplan"
+}
+
 proc save_stage {stage} {
+    check_spares
     set folder $::env(FLOW_BUILD)/$stage
     file mkdir $folder
     write_db $folder/berneray.odb

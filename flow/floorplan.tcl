@@ -58,19 +58,25 @@ global_connect
 
 source flow/pads.tcl
 source flow/macros.tcl
+source flow/spares.tcl
 
-# Starting utilization: cells as synthesized and SRAMs over the fixed core
+# Starting utilization: cells as synthesized, spares and SRAMs over the fixed core
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match CORE* [$master getType]] && [$master getType] ne "BLOCK"} {
         continue
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set utilization [expr {$cell_area / $core_width / $core_height}]
-puts [format "floorplan: cells and SRAMs %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
-    $cell_area $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: cells and SRAMs %.0f um2 with %.0f um2 of spares, core %.2f x %.2f um, starting utilization %.2f%%" \
+    $cell_area $spare_area $core_width $core_height [expr {100 * $utilization}]]
 if {$utilization > $max_utilization} {
     error [format "starting utilization %.2f%% is over the %.0f%% that the fixed outline allows" \
         [expr {100 * $utilization}] [expr {100 * $max_utilization}]]

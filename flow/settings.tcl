@@ -26,7 +26,7 @@ set mode_constraints [dict create \
 # Release 1.0's outline, held so that the die keeps its area goal, its pad ring and its SRAM rows.
 set core_area {362.88 362.88 1870.08 1871.10}
 set die_area {0 0 2234 2234}
-# Cells and SRAMs over the core before scan. Release 1.0 started at 51.96% and grew by 5.3
+# Cells, spares and SRAMs over the core before scan. Release 1.0 started at 51.96% and grew by 5.3
 # points with scan, the tree and repair, so 55% still places under the density of 0.62.
 set max_utilization 0.55
 set core_site CoreSite
@@ -68,6 +68,33 @@ set macro_channel_gap 70.0
 # share of the core width beside the SRAM rows that goes to the west column (front ends); the rest is
 # the east column (host registers)
 set west_column_share [expr {215.0 / (215.0 + 170.0)}]
+
+# Spare cells for a metal-only fix. The groups stand on a grid that puts every logic cell within
+# 150 um of one: 8 by 4 over the band between the SRAM rows, and beside each SRAM row two in the
+# middle of the west column, of the pads' channel and of the east column.
+set spare_prefix spare_
+set spare_band_origin {457.08 818.7}
+set spare_band_pitch {188.4 198.8}
+set spare_band_size {8 4}
+set spare_side_x {478.61 1142.9 1780.77}
+set spare_side_y {452.0 630.2 1603.8 1782.0}
+set spare_cells {
+    sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_4 2 sg13g2_buf_4 2 sg13g2_xor2_1 2 sg13g2_xnor2_1 2
+    sg13g2_mux2_1 2 sg13g2_a21oi_2 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 2 sg13g2_sdfrbpq_1 2
+}
+set spare_flop sg13g2_sdfrbpq_1
+# more XOR and XNOR in the band groups (column and row) nearest the four ATIP framers' registers
+set spare_atip_groups {1 2 3 3 2 1 4 0}
+set spare_atip_cells {sg13g2_xor2_1 2 sg13g2_xnor2_1 2}
+# every input is tied low, with at most the kit's fanout limit of 8 pins on a tie cell
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+# rows that a group spans
+set spare_group_lines 4
+# the flops' clock is the clk pad's net, which the tree builder turns into leaves, and their reset the
+# core's clk reset
+set spare_clock_pin {u_pad_clk p2c}
+set spare_reset_pin {u_core.u_clock_reset.u_core_reset_sync.u_test_mux X}
 
 # power grid
 set ring_width 10.0

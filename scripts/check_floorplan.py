@@ -191,18 +191,23 @@ def check_utilization(failures, floorplan, masters, settings, core, die):
     inside = all(core[0] - 0.01 <= r[0] and r[2] <= core[2] + 0.01 and core[1] - 0.01 <= r[1] and r[3] <= core[3] + 0.01
                  for r in rows)
     failures.check(bool(rows) and inside, f"{len(rows)} placement rows inside the core")
-    # scan flops count as the flops they replaced
+    # scan flops count as the flops they replaced, spare flops as themselves
     swapped_back = dict(zip(settings["scan_swaps"][1::2], settings["scan_swaps"][0::2]))
     area = 0.0
-    for component in floorplan["components"].values():
-        master = swapped_back.get(component["master"], component["master"])
+    spare_area = 0.0
+    for name, component in floorplan["components"].items():
+        master = component["master"]
+        if not name.startswith(settings["spare_prefix"]):
+            master = swapped_back.get(master, master)
         if masters[master]["class"].startswith(("CORE", "BLOCK")):
             area += masters[master]["size"][0] * masters[master]["size"][1]
+            if name.startswith(settings["spare_prefix"]):
+                spare_area += masters[master]["size"][0] * masters[master]["size"][1]
     most = float(settings["max_utilization"])
     utilization = area / (width * height)
     failures.check(utilization <= most,
-                   f"starting utilization {utilization:.4f} (cells and SRAMs {area:.0f} um2 in a core of "
-                   f"{width:.2f} x {height:.2f} um), at most {most}")
+                   f"starting utilization {utilization:.4f} (cells, spares and SRAMs {area:.0f} um2, of them spares "
+                   f"{spare_area:.0f} um2, in a core of {width:.2f} x {height:.2f} um), at most {most}")
     failures.check(abs(width - height) <= 0.01 * width, f"core near square: {width:.2f} x {height:.2f} um")
     return core
 
