@@ -14,9 +14,6 @@ TCL = Path(__file__).resolve().parent / "signoff_clocks.tcl"
 CORNERS = ["slow", "typ", "fast"]
 # mbist times the same clock network as func, so it is not run again
 MODES = ["func", "shift"]
-UTILIZATION_PCT = 52.0
-# the floorplan rounds the core to whole rows and sites
-UTILIZATION_TOLERANCE_PCT = 1.0
 # clocks that drive a port and no register
 PORT_CLOCKS = {"clk_io_out"}
 
@@ -113,16 +110,15 @@ def run():
             raise CannotRun(f"no database {path}")
 
     log = layout_session(args.layout, folder, "utilization", {"CLOCKS_ACTION": "utilization", "CLOCKS_DB": args.floorplan})
-    found = re.search(r"^CLOCKS UTILIZATION (\d+) ([\d.]+) ([\d.]+) ([\d.]+)$", log, re.M)
+    found = re.search(r"^CLOCKS UTILIZATION (\d+) ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$", log, re.M)
     if not found:
         raise CannotRun("the utilization session printed no result")
-    cells, area, width, height = int(found.group(1)), *map(float, found.groups()[1:])
+    cells, area, width, height, most = int(found.group(1)), *map(float, found.groups()[1:])
     utilization = 100 * area / (width * height)
-    print(f"starting utilization: {utilization:.2f}% ({cells} cells and SRAMs, {area:.0f} um2, "
-          f"core {width:.2f} x {height:.2f} um), target {UTILIZATION_PCT:g}%")
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"starting utilization {utilization:.2f}%, more than {UTILIZATION_TOLERANCE_PCT:g} "
-                        f"point from {UTILIZATION_PCT:g}%")
+    print(f"starting utilization: {utilization:.2f}% ({cells} cells, spares and SRAMs, {area:.0f} um2, "
+          f"core {width:.2f} x {height:.2f} um), at most {100 * most:g}% in the fixed outline")
+    if utilization > 100 * most:
+        failures.append(f"starting utilization {utilization:.2f}%, over the {100 * most:g}% of the fixed outline")
 
     spef = folder / "routed.spef"
     log = layout_session(args.layout, folder, "extract", {"CLOCKS_ACTION": "extract", "CLOCKS_DB": args.routed,

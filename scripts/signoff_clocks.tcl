@@ -16,8 +16,8 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 
-# starting utilization: synthesized cells and SRAMs over the floorplan's core; scan flops count as
-# the flops they replaced, since the core was sized before the swap
+# starting utilization: synthesized cells, spares and SRAMs over the floorplan's core; scan flops count
+# as the flops they replaced, spare flops as themselves
 if {$action eq "utilization"} {
     read_db $database
     set block [ord::get_db_block]
@@ -34,7 +34,7 @@ if {$action eq "utilization"} {
             continue
         }
         set name [$master getName]
-        if {[dict exists $swapped_back $name]} {
+        if {[dict exists $swapped_back $name] && ![string match ${spare_prefix}* [$inst getName]]} {
             set master [[ord::get_db] findMaster [dict get $swapped_back $name]]
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -43,7 +43,7 @@ if {$action eq "utilization"} {
     set core [$block getCoreArea]
     set width [expr {double([$core dx]) / $dbu}]
     set height [expr {double([$core dy]) / $dbu}]
-    puts [format "CLOCKS UTILIZATION %d %.1f %.3f %.3f" $counted $area $width $height]
+    puts [format "CLOCKS UTILIZATION %d %.1f %.3f %.3f %.4f" $counted $area $width $height $max_utilization]
     exit 0
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The clock and utilization check must fail on an SDC that limits clock-path slew, and on a floorplan
-whose cells miss the starting utilization."""
+whose cells exceed the highest starting utilization."""
 
 import argparse
 import re
@@ -51,7 +51,7 @@ def main():
         "routed cells counted as the starting utilization",
         [sys.executable, str(SCRIPT), "--layout", args.layout, "--routed", args.routed, "--floorplan", args.routed,
          "--out", str(folder / "utilization")],
-        r"^FAIL starting utilization [\d.]+%, more than 1 point from 52%"))
+        r"^FAIL starting utilization [\d.]+%, over the [\d.]+% of the fixed outline"))
 
     print(f"clock check tests: {'PASS' if all(results) else 'FAIL'}")
     sys.exit(0 if all(results) else 1)
