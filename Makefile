@@ -37,7 +37,7 @@ ci: model-test unit function flow check-floorplan test-floorplan equivalence ear
 # the project's own checks that run before routing, on the placed netlist, and their planted faults
 .PHONY: ci-own
 ci-own: place
-	$(MAKE) own-fourstate own-scan own-mbist OWN_STAGE=place
+	$(MAKE) own-fourstate own-scan own-mbist own-spares OWN_STAGE=place
 	$(MAKE) own-tests-early OWN_STAGE=place
 
 # reference model tests

@@ -19,7 +19,7 @@ OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-tests
 
-own-checks: own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-layers own-antenna
+own-checks: own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-layers own-antenna own-spares
 
 own-scan:
 	python3 scripts/signoff_scan.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
@@ -59,12 +59,19 @@ own-tests-early:
 	$(OWN_PYTHON) tests/own/test_signoff_tm2_spacing.py --out $(OWN)/tests/tm2
 	python3 tests/own/test_check_signal_layers.py
 	python3 tests/own/test_check_antenna.py
+	python3 tests/own/test_check_spare_reach.py --def $(OWN_DEF)
+	python3 tests/own/test_check_spares.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) --floorplan $(OWN_FLOORPLAN)
 
 # signal and clock wiring on Metal1 to Metal5 only, on the routed DEF
-OWN_DEF ?= build/flow/eco/berneray.def
+OWN_DEF ?= build/flow/$(OWN_STAGE)/berneray.def
 .PHONY: own-layers
 own-layers:
 	python3 scripts/check_signal_layers.py --def $(OWN_DEF) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# every logic cell within reach of a spare group
+.PHONY: own-spares
+own-spares:
+	python3 scripts/check_spare_reach.py --def $(OWN_DEF) --reach 150
 
 # Antennas in the stricter reading of the kit's deck, made at run time from the kit's own copy. KLayout
 # exits 0 when it cannot write the report, so the script reads its log as well.
