@@ -79,7 +79,7 @@ $(3): $(BUILD)/hash/$(1)
 	$(LAYOUT) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/power.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/spares.tcl flow/scan_swap.tcl flow/power.tcl
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/floorplan/berneray.odb,\
   $(BUILD)/synth/berneray.v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(FUNCTIONAL_SDC)))
 $(BUILD)/floorplan/berneray.odb: export FLOW_NETLIST = $(BUILD)/synth/berneray.v
