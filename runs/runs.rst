@@ -21,10 +21,12 @@ divider at the root    7d690f5   sign-off, part  1.332  0      0.038   -        
 ECO hold margin        352668e   sign-off, part  1.328  0      0.074   -         -    -
 sign-off, record       4a0ca01   sign-off        1.328  0      0.074   -         0    666,939 (cells)
 release, make signoff  5999e18   sign-off        1.328  0      0.074   -         0    666,939 (cells)
+spares, release RTL    0abd2db   ECO             1.234  0      0.077   7 edges   0    685,542 (std cells)
+spares, release RTL    0abd2db   sign-off, part  1.428  0      0.037   -         -    -
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
-signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst. A part run is ``signoff run --only`` with the timing,
+signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst. A part run is ``signoff run --only`` with the timing,
 power and clock checks.
 ``signoff.csv`` holds the main figures of the last whole run, written by ``signoff run --record``. The DRC column of a
 sign-off row counts the deck's failing rules.
