@@ -34,6 +34,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+file mkdir $::env(FLOW_BUILD)/groute
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
