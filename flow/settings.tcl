@@ -83,8 +83,9 @@ set spare_cells {
     sg13g2_mux2_1 2 sg13g2_a21oi_2 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 2 sg13g2_sdfrbpq_1 2
 }
 set spare_flop sg13g2_sdfrbpq_1
-# more XOR and XNOR in the band groups (column and row) nearest the four ATIP framers' registers
-set spare_atip_groups {1 2 3 3 2 1 4 0}
+# More XOR and XNOR in the band groups (column and row) by the four ATIP framers. With the spares in
+# place the framers' registers sit in the band's west column, 51 to 109 um from its groups.
+set spare_atip_groups {0 0 0 1 0 2 0 3}
 set spare_atip_cells {sg13g2_xor2_1 2 sg13g2_xnor2_1 2}
 # every input is tied low, with at most the kit's fanout limit of 8 pins on a tie cell
 set spare_tie_cell sg13g2_tielo
