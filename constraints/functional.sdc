@@ -27,8 +27,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
 # the four chain heads, the mbist clock gate's test enable and its own bond pad).
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan is off in functional operation, which takes 5,429 endpoints out of timing (the scan enable of
-# every scan flop and the port's bond pad).
+# Scan is off in functional operation, which takes 5,611 endpoints out of timing (the scan enable of
+# every scan flop, spares too, the port's bond pad and an antenna diode on its net).
 set_case_analysis 0 [get_ports scan_en]
 
 # derates and design rules
@@ -74,8 +74,9 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_inputs
 
 # SPI requests cross into clk as toggles through 2-flop synchronizers. The address and data wait in
 # holding registers that stay unchanged for 16 SCLK periods after the toggle, so the register file
-# takes them without synchronizing each bit. Both are bounded to one core period. That is 189
-# endpoints: the 2 synchronizers' first stages and 187 register-file flops behind the holding registers.
+# takes them without synchronizing each bit. Both are bounded to one core period. That is 226
+# endpoints: the 2 synchronizers' first stages and 224 register-file flops behind the holding registers,
+# the ATIP check's registers among them.
 set register_file_inputs [get_pins -filter "full_name !~ u_core.u_spi_regs.u_spi_slave.*" u_core.u_spi_regs.*/D]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to $register_file_inputs
 set_false_path -hold -from [get_clocks spi_sclk] -to $register_file_inputs

@@ -981,15 +981,17 @@ has no path exception.
 
 The func and mbist modes read the same functional constraints and have the
 same counts. The count of a path exception is the number of endpoints that
-it matches, from the exceptions check of sign-off on the routed layout (run
-with ``--only exceptions,sdc,constrained,crossings``). Sign-off counts a bound
+it matches, from the exceptions check of sign-off on the routed Revision B
+layout of commit 4c63a3d (run with ``--only timing``). Sign-off counts a bound
 and its hold cut as two exceptions with the same endpoints, which makes 17
 exceptions with the case analyses. Its figure ``excepted_endpoints`` adds
 them over both modes, so it is four times the count of one mode, which is
-262 plus the scan links. The stitch sets the number of scan links, and with
-the 8 and 7 of that run the figure was 1,108. The count of a case analysis
+299 plus the scan links. The stitch sets the number of scan links, and with
+the 12 and 11 of that run the figure was 1,288. The count of a case analysis
 is the number of endpoints that drop out of timing when it is applied, from
-a timing session on the routed netlist with and without it.
+a timing session on the routed netlist with and without it (for ``scan_en``
+on the same layout, and on release 1.0's for the rows that Revision B does
+not change).
 
 .. list-table::
    :header-rows: 1
@@ -1009,8 +1011,8 @@ a timing session on the routed netlist with and without it.
    * - ``scan_en`` at 0
      - func, mbist
      - Scan is off in functional operation.
-     - 5,429 (the scan enables of the 5,428 scan flops and the bond pad of
-       ``scan_en``)
+     - 5,611 (the scan enables of the 5,609 scan flops, 88 of them spares,
+       the bond pad of ``scan_en`` and an antenna diode on its net)
    * - ``A_BIST_EN`` at 0
      - func
      - The BIST ports are idle.
@@ -1038,8 +1040,9 @@ a timing session on the routed netlist with and without it.
      - Requests cross as toggles through 2-flop synchronizers. The register
        file takes the address and data from holding registers that stay
        unchanged for 16 SCLK periods after the toggle.
-     - 189 (the first stages of the 2 request synchronizers and 187
-       register-file flops behind the holding registers)
+     - 226 (the first stages of the 2 request synchronizers and 224
+       register-file flops behind the holding registers, the 37 of the ATIP
+       check's registers among them)
    * - read data and ``spi_armed`` into the SPI slave, 10 ns
      - func, mbist
      - The SPI logic samples the read data seven and a half SCLK periods
@@ -1057,11 +1060,11 @@ a timing session on the routed netlist with and without it.
      - The chains pass between SPI and core registers. These links shift
        only in the shift mode, where both ends are on ``clk``, and
        ``scan_en`` holds them idle here.
-     - 8 in that run, one for each link
+     - 12 in that run, one for each link
    * - scan links into ``spi_sclk``, 10 ns
      - func, mbist
      - as above
-     - 7 in that run, one for each link
+     - 11 in that run, one for each link
 
 Resets
 ------
