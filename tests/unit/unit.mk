@@ -32,7 +32,7 @@ UNIT_FILES_mbist := $(UNIT_PACKAGES) $(UNIT_CLOCK_RESET) rtl/cells/clock_gate.sv
 UNIT_FILES_rs_decoder := $(UNIT_PACKAGES) $(UNIT_DECODER)
 UNIT_FILES_spi_regs := $(UNIT_PACKAGES) $(UNIT_CLOCK_RESET) rtl/spi_slave.sv rtl/spi_regs.sv
 UNIT_FILES_sram_1024x16 := $(UNIT_SRAM)
-UNIT_FILES_wobble_atip := rtl/atip_biphase.sv rtl/atip_crc.sv rtl/atip_framer.sv rtl/atip_time_increment.sv \
+UNIT_FILES_wobble_atip := rtl/atip_biphase.sv rtl/atip_crc.sv rtl/atip_crc_serial.sv rtl/atip_framer.sv rtl/atip_time_increment.sv \
   rtl/atip_position.sv rtl/wobble_pll.sv rtl/wobble_atip.sv
 UNIT_FILES_wobble_atip_speed := $(UNIT_FILES_wobble_atip)
 
