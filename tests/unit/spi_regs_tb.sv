@@ -43,6 +43,10 @@ module spi_regs_tb;
   logic             mbist_fail = 1'b0;
   logic             mbist_refused = 1'b0;
   logic [7:0]       mbist_fail_map = '0;
+  logic             atip_custom;
+  logic [13:0]      atip_generator;
+  logic [13:0]      atip_check_mask;
+  logic [7:0]       atip_sync;
 
   int errors = 0;
   int checks = 0;
@@ -89,6 +93,10 @@ module spi_regs_tb;
     .overrun            (overrun),
     .c1_unclean         (c1_unclean),
     .c2_failed          (c2_failed),
+    .atip_custom        (atip_custom),
+    .atip_generator     (atip_generator),
+    .atip_check_mask    (atip_check_mask),
+    .atip_sync          (atip_sync),
     .mbist_start        (mbist_start),
     .mbist_busy         (mbist_busy),
     .mbist_done         (mbist_done),
@@ -206,10 +214,13 @@ module spi_regs_tb;
     end
   endtask
 
+  // Set while write requests are forced on the clk side of the crossing, with no SPI transfer
+  bit forcing = 1'b0;
+
   // Write latency measured at the CHANNEL_RESET port
   always @(channel_reset) begin
     int cycles;
-    if (rst_core_n === 1'b1 && last_write_edge > 0) begin
+    if (rst_core_n === 1'b1 && last_write_edge > 0 && !forcing) begin
       cycles = int'(($realtime - last_write_edge) / 10.0) + 1;
       if (cycles > write_latency_max) begin
         write_latency_max = cycles;
@@ -243,7 +254,7 @@ module spi_regs_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_core_n && dut.write_strobe && ($realtime - holding_change_time < 15.0)) begin
+    if (rst_core_n && dut.write_strobe && !forcing && ($realtime - holding_change_time < 15.0)) begin
       fail("write holding registers changed less than 15 ns before the write");
     end
   end
@@ -329,6 +340,130 @@ module spi_regs_tb;
         end
       end
     endcase
+  endtask
+
+  // ATIP registers 0x07 to 0x0C as they read, and the bits of each that a write sets
+  localparam logic [7:0] ATIP_BITS [6] = '{8'h01, 8'hFF, 8'h3F, 8'hFF, 8'h3F, 8'hFF};
+
+  logic [7:0] model_atip [6];
+
+  task automatic model_atip_reset();
+    model_atip = '{8'h00, 8'h95, 8'h14, 8'hFF, 8'h3F, 8'hE8};
+  endtask
+
+  // One write as the register file takes it: 0x07 to 0x0C only while every channel is held
+  task automatic model_atip_write(input logic [6:0] address, input logic [7:0] data);
+    if (address == ADDRESS_CHANNEL_RESET) begin
+      model_channel_reset = data[3:0];
+    end else if (address >= ADDRESS_ATIP_CONTROL && address <= ADDRESS_ATIP_SYNC && model_channel_reset == 4'hF) begin
+      model_atip[address - ADDRESS_ATIP_CONTROL] = data & ATIP_BITS[address - ADDRESS_ATIP_CONTROL];
+    end
+  endtask
+
+  function automatic logic [7:0] atip_port_byte(input int r);
+    case (r)
+      0: return {7'b0000000, atip_custom};
+      1: return atip_generator[7:0];
+      2: return {2'b00, atip_generator[13:8]};
+      3: return atip_check_mask[7:0];
+      4: return {2'b00, atip_check_mask[13:8]};
+      default: return atip_sync;
+    endcase
+  endfunction
+
+  task automatic check_atip_ports(input string what);
+    for (int r = 0; r < 6; r++) begin
+      checks++;
+      if (atip_port_byte(r) !== model_atip[r]) begin
+        fail($sformatf("%s: register 0x%02h drives 0x%02h at the ports, expected 0x%02h", what,
+                       ADDRESS_ATIP_CONTROL + 7'(r), atip_port_byte(r), model_atip[r]));
+      end
+    end
+    checks++;
+    if (channel_reset !== model_channel_reset) begin
+      fail($sformatf("%s: CHANNEL_RESET 0x%01h, expected 0x%01h", what, channel_reset, model_channel_reset));
+    end
+  endtask
+
+  task automatic check_atip_reads(input string what);
+    for (int r = 0; r < 6; r++) begin
+      check_read(ADDRESS_ATIP_CONTROL + 7'(r), model_atip[r], what);
+    end
+    check_read(ADDRESS_REVISION, 8'h02, what);
+    check_atip_ports(what);
+  endtask
+
+  task automatic atip_spi_write(input logic [6:0] address, input logic [7:0] data);
+    random_phase();
+    spi_write(address, data);
+    model_atip_write(address, data);
+  endtask
+
+  // Write requests forced on the SPI side of the crossing, taken by clk in consecutive cycles, which
+  // SPI transfers are far too slow to give. Each write's holding registers change in the cycle before
+  // it is taken, so the holding and latency checks are off meanwhile. After every clk edge the ports
+  // must equal the model with exactly the writes taken so far. An odd number of requests gets a
+  // write to ID behind it, so the toggle ends where the SPI side left it.
+  logic       forced_toggle;
+  logic [6:0] forced_address;
+  logic [7:0] forced_data;
+
+  task automatic forced_writes(input logic [6:0] address [$], input logic [7:0] data [$], input string what);
+    int   flipped;
+    int   taken;
+    int   last_edge;
+    int   edge_count;
+    if (address.size() % 2 == 1) begin
+      address.push_back(ADDRESS_ID);
+      data.push_back(8'h00);
+    end
+    forcing = 1'b1;
+    forced_toggle = dut.write_toggle;
+    forced_address = address[0];
+    forced_data = data[0];
+    force dut.write_toggle = forced_toggle;
+    force dut.write_address = forced_address;
+    force dut.write_data = forced_data;
+    @(posedge clk);
+    #1;
+    flipped = 0;
+    taken = 0;
+    last_edge = -1;
+    edge_count = 0;
+    while (taken < address.size() && edge_count < 20) begin
+      logic strobe;
+      if (flipped < address.size()) begin
+        forced_toggle = ~forced_toggle;
+        flipped++;
+      end
+      strobe = dut.write_strobe;
+      @(posedge clk);
+      #1;
+      edge_count++;
+      if (strobe === 1'b1) begin
+        checks++;
+        if (last_edge >= 0 && edge_count != last_edge + 1) begin
+          fail($sformatf("%s: forced writes taken %0d cycles apart, not in consecutive cycles", what, edge_count - last_edge));
+        end
+        last_edge = edge_count;
+        model_atip_write(address[taken], data[taken]);
+        taken++;
+        if (taken < address.size()) begin
+          forced_address = address[taken];
+          forced_data = data[taken];
+        end
+      end
+      check_atip_ports($sformatf("%s, clk edge %0d, %0d writes taken", what, edge_count, taken));
+    end
+    checks++;
+    if (taken != address.size()) fail($sformatf("%s: only %0d of %0d forced writes taken", what, taken, address.size()));
+    release dut.write_toggle;
+    release dut.write_address;
+    release dut.write_data;
+    repeat (4) @(posedge clk);
+    #1;
+    check_atip_ports($sformatf("%s, after the forced writes", what));
+    forcing = 1'b0;
   endtask
 
   initial begin
@@ -513,6 +648,65 @@ module spi_regs_tb;
     check_read(ADDRESS_IRQ_STATUS, 8'h00, "mbist done cleared");
     checks++;
     if (irq !== 1'b0) fail("irq not cleared after mbist done");
+
+    // ATIP registers: reset values at the ports and in reads, REVISION read-only
+    chip_reset(RESET_LOW_MIN);
+    model_reset();
+    model_atip_reset();
+    check_atip_reads("ATIP registers after rst_n");
+    spi_write(ADDRESS_REVISION, 8'hFD);
+    check_read(ADDRESS_REVISION, 8'h02, "REVISION after a write");
+    check_read(7'h0E, 8'h00, "unused");
+    check_read(7'h0F, 8'h00, "unused");
+
+    // Read-back of every bit while all channels are held, with the bits that do not exist set in the writes
+    for (int round = 0; round < 4; round++) begin
+      for (int r = 0; r < 6; r++) begin
+        case (round)
+          0: data = 8'hFF;
+          1: data = 8'h00;
+          default: data = 8'($urandom) | ~ATIP_BITS[r];
+        endcase
+        atip_spi_write(ADDRESS_ATIP_CONTROL + 7'(r), data);
+      end
+      check_atip_reads($sformatf("ATIP read-back, round %0d", round));
+    end
+
+    // SPI writes refused with each channel running alone, then with all running
+    for (int running = 0; running < 5; running++) begin
+      logic [3:0] held;
+      held = (running < 4) ? ~(4'b0001 << running) : 4'b0000;
+      atip_spi_write(ADDRESS_CHANNEL_RESET, {4'h0, held});
+      for (int r = 0; r < 6; r++) begin
+        atip_spi_write(ADDRESS_ATIP_CONTROL + 7'(r), ~model_atip[r]);
+      end
+      check_atip_reads($sformatf("ATIP writes with CHANNEL_RESET 0x%01h", held));
+      atip_spi_write(ADDRESS_CHANNEL_RESET, 8'h0F);
+    end
+
+    // The write rule cycle by cycle, for each channel and register: a write taken in the cycle after
+    // the channel's release is refused, one taken in the cycle before lands, and so does one taken in
+    // the cycle after all channels are held again
+    for (int n = 0; n < 4; n++) begin
+      for (int r = 0; r < 6; r++) begin
+        logic [6:0] address[$];
+        logic [7:0] values[$];
+        logic [7:0] released;
+        logic [6:0] register;
+        released = {4'h0, 4'hF & ~(4'b0001 << n)};
+        register = ADDRESS_ATIP_CONTROL + 7'(r);
+        address = '{ADDRESS_CHANNEL_RESET, register};
+        values = '{released, ~model_atip[r]};
+        forced_writes(address, values, $sformatf("write to 0x%02h in the cycle after channel %0d's release", register, n));
+        address = '{ADDRESS_CHANNEL_RESET, register, ADDRESS_CHANNEL_RESET, register};
+        values = '{8'h0F, ~model_atip[r], released, model_atip[r]};
+        forced_writes(address, values, $sformatf("write to 0x%02h in the cycle after all are held, then before channel %0d's release", register, n));
+        address = '{ADDRESS_CHANNEL_RESET};
+        values = '{8'h0F};
+        forced_writes(address, values, "all channels held again");
+      end
+    end
+    check_atip_reads("ATIP registers after the forced writes");
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0 && checks > 300) begin
