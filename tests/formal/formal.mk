@@ -65,3 +65,45 @@ $(eval $(call formal_equivalence,mutant-93,efm_frontend,$(FORMAL_FRONTEND),clk c
 $(eval $(call formal_equivalence,mutant-93-wrong,efm_frontend,$(FORMAL_FRONTEND),clk clk_io,rst_n rst_io_n,1))
 $(eval $(call formal_induction,mutant-9,c2_word_decoder,$(FORMAL_DECODER),$(FORMAL_LOOSE_DECODER),PASS))
 $(eval $(call formal_induction,mutant-9-wrong,c2_word_decoder,$(FORMAL_DECODER),$(FORMAL_LOOSE_DECODER),FAIL))
+
+# The programmable ATIP check with the registers' reset values against the fixed check of release
+# 1.0, for every time and check word. The wrapper takes a time and a check word, shifts the time into
+# the serial register and compares the two verdicts after the 24th shift. That compare is proved by
+# unrolling 26 steps from the start state (atip_check.ys, atip_check.abc), and the model checker
+# proves that nothing it reads changes afterwards and that it is reached. It takes about 15 seconds,
+# so ci runs it. A wrong generator and a feedback without the register's top bit must each give a
+# counterexample.
+FORMAL_ATIP := rtl/berneray_pkg.sv rtl/atip_crc.sv rtl/atip_crc_serial.sv
+FORMAL_ATIP_TESTS := tests/formal/atip_check_proof.sv tests/formal/atip_check.sby tests/formal/atip_check.ys \
+  tests/formal/atip_check.abc
+
+.PHONY: formal-atip
+formal-atip: formal-atip-check formal-atip-check-generator formal-atip-check-feedback
+ci: formal-atip
+
+# $(call formal_atip,NAME,PATCH,VERDICT): VERDICT is what the compare must give, PASS for a proof or
+# FAIL for a counterexample; hold and reach must pass in every case
+define formal_atip
+.PHONY: formal-$(1)
+formal-$(1):
+	rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1)/rtl
+	cp $(FORMAL_ATIP) $(FORMAL)/$(1)/rtl/
+	cp $(FORMAL_ATIP_TESTS) $(FORMAL)/$(1)/
+	$(if $(2),patch -s -p1 -d $(FORMAL)/$(1) < tests/formal/$(2))
+	@cd $(FORMAL)/$(1) && yosys -q -l unroll.log -s atip_check.ys > /dev/null && \
+	  { yosys-abc -f atip_check.abc > abc.log 2>&1 || true; } && \
+	  { sby -f atip_check.sby > sby.log 2>&1 || true; } && \
+	  answer=$$$$(grep -oE "^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)" abc.log | tail -1) && \
+	  case "$$$$answer" in UNSATISFIABLE) compare=PASS;; SATISFIABLE) compare=FAIL;; *) compare="no answer";; esac && \
+	  verdict() { grep -oE "\[atip_check_$$$$1\] DONE \([A-Z]+" sby.log | sed 's/.*(//'; } && \
+	  grep -E "SATISFIABLE|UNDECIDED" abc.log; grep -E "summary: .*reached cover|DONE" sby.log; \
+	  if [ "$$$$compare" != $(3) ] || [ "$$$$(verdict hold)" != PASS ] || [ "$$$$(verdict reach)" != PASS ]; then \
+	    echo "formal-$(1): compare $$$$compare, needs $(3); hold '$$$$(verdict hold)' and reach '$$$$(verdict reach)', need PASS"; \
+	    exit 1; \
+	  fi; \
+	  echo "formal-$(1): compare $$$$compare, hold PASS, reach PASS"
+endef
+
+$(eval $(call formal_atip,atip-check,,PASS))
+$(eval $(call formal_atip,atip-check-generator,atip_check_generator.patch,FAIL))
+$(eval $(call formal_atip,atip-check-feedback,atip_check_feedback.patch,FAIL))
