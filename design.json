@@ -83,7 +83,8 @@
       "+test=overrun",
       "+test=spi",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=atip_custom"
     ]
   },
   "spec": "doc/specification.rst",
