@@ -8,6 +8,14 @@ and the tester's host exchange data with it. These notes cover what the
 board and the test floor must provide. Ports, pad order, bus and register
 details are in the Berneray-CIRC interface.
 
+Release 1.1 is Revision B of the chip. It adds a programmable ATIP check
+and spare cells for a later fix in metal, in release 1.0's outline and pad
+ring, and software can tell the two apart by ``REVISION`` (0x0D), which
+reads 0x02 on Revision B and 0 on release 1.0. The figures of the
+Revision B layout below come from the Revision B record run
+(``runs/signoff_6.rst``), a whole sign-off of the layout of commit
+4c63a3d with the project's own checks.
+
 Supplies
 --------
 
@@ -42,11 +50,14 @@ peak workload. That workload is the testbench's workload run, in which all
 four channels read at 16x from a test disc whose burst defect gives every C2
 word four erasures. Sign-off simulates that run on the routed netlist and
 takes its power with extracted parasitics, in func mode at the typical
-corner (1.2 V, 25 C). In the release run (``runs/release_1.rst``) at
-commit ``5999e18`` this gave 44.92 mW, averaged over the whole 1.70 ms run.
-Of that, 11.44 mW is the pad cells' own power, which sign-off leaves out of
-the grid analysis, so the core grid carries 33.47 mW. The activity comes
-from a simulation without cell delays, so glitch power is not included.
+corner (1.2 V, 25 C). In the Revision B record run (``runs/signoff_6.rst``)
+this gave 45.90 mW, averaged over the whole 1.70 ms run, against 44.92 mW
+for release 1.0 (``runs/release_1.rst``). Of that, 11.44 mW is the pad
+cells' own power, which sign-off leaves out of the grid analysis, so the
+core grid carries 34.45 mW. Sign-off splits the total into 8.70 mW in the
+clock network, 22.15 mW in the registers, 1.10 mW in the other logic,
+2.51 mW in the SRAMs and the pads' 11.44 mW. The activity comes from a
+simulation without cell delays, so glitch power is not included.
 
 We never run the grid at 1.25 times the power. Sign-off's static IR analysis
 runs at the workload's power itself, and because static drop is linear in
@@ -54,7 +65,7 @@ current, the specification's 2% at 1.25 times becomes sign-off's limit of
 1.6% at 1.0 times. The figures here are sign-off's own, multiplied by 1.25.
 The project's current-density check (``make own-current``) does the same for
 every segment of sign-off's per-net current files, so at 1.25 times the peak
-each core net carries 1.25 x 33.47 mW / 1.2 V = 34.87 mA. The check also
+each core net carries 1.25 x 34.45 mW / 1.2 V = 35.89 mA. The check also
 adds up the twelve pad currents and fails if either net is more than 2% away
 from this figure. It prints every figure below and also writes them to
 ``summary.json`` in its output folder.
@@ -74,20 +85,20 @@ a share of the 1.2 V supply, and the limit is 2% (24 mV) per rail.
      - Share of the 2% limit
      - Worst node
    * - VDD
-     - 2.35 mV (0.196%)
-     - 2.94 mV (0.245%)
+     - 2.37 mV (0.198%)
+     - 2.96 mV (0.247%)
      - 12.3%
-     - ``clkbuf_3_1_0__00201_`` at (1120.6, 1138.3) um
+     - ``clkbuf_2_0__f__00225_`` at (898.2, 993.9) um
    * - VSS
-     - 2.79 mV (0.232%)
-     - 3.48 mV (0.290%)
-     - 14.5%
-     - ``clkbuf_3_1_0__00201_`` at (1120.6, 1141.2) um
+     - 2.83 mV (0.236%)
+     - 3.54 mV (0.295%)
+     - 14.8%
+     - ``clkbuf_2_0__f__00225_`` at (898.3, 990.7) um
 
-Both figures come from the release run (``runs/release_1.rst``) at
-commit ``5999e18`` (sign-off's ir check, items ``drop/VDD`` and
-``drop/VSS``). The worst node of both nets lies at the same clock buffer,
-on its VDD and its VSS pin.
+Both figures come from the Revision B record run (``runs/signoff_6.rst``)
+(sign-off's ir check, items ``drop/VDD`` and ``drop/VSS``). The worst node
+of both nets lies at the same clock buffer, on its VDD and its VSS pin.
+Release 1.0 had 0.196% and 0.232% (``runs/release_1.rst``).
 
 Pad currents
 ^^^^^^^^^^^^
@@ -95,8 +106,8 @@ Pad currents
 Each pad's current is taken where its bond pad meets the pad cell. The pad
 ring's own supply buses run through every pad cell and cross both of its
 side edges, so the pad cell's outline would count that current twice. The
-currents are at 1.25 times the peak, from the whole sign-off of
-``runs/release_1.rst`` at commit ``5999e18``.
+currents are at 1.25 times the peak, from the Revision B record run
+(``runs/signoff_6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -108,53 +119,53 @@ currents are at 1.25 times the peak, from the whole sign-off of
    * - ``u_pad_vdd_n0``
      - VDD
      - north
-     - 5.39 mA
+     - 5.63 mA
    * - ``u_pad_vdd_n1``
      - VDD
      - north
-     - 6.77 mA
+     - 6.89 mA
    * - ``u_pad_vdd_n2``
      - VDD
      - north
-     - 5.55 mA
+     - 5.59 mA
    * - ``u_pad_vdd_s0``
      - VDD
      - south
-     - 4.95 mA
+     - 5.18 mA
    * - ``u_pad_vdd_s1``
      - VDD
      - south
-     - 6.63 mA
+     - 6.81 mA
    * - ``u_pad_vdd_s2``
      - VDD
      - south
-     - 5.59 mA
+     - 5.78 mA
    * - ``u_pad_vss_n0``
      - VSS
      - north
-     - 5.61 mA
+     - 5.84 mA
    * - ``u_pad_vss_n1``
      - VSS
      - north
-     - 7.79 mA
+     - 7.92 mA
    * - ``u_pad_vss_n2``
      - VSS
      - north
-     - 4.49 mA
+     - 4.54 mA
    * - ``u_pad_vss_s0``
      - VSS
      - south
-     - 5.83 mA
+     - 6.08 mA
    * - ``u_pad_vss_s1``
      - VSS
      - south
-     - 6.36 mA
+     - 6.55 mA
    * - ``u_pad_vss_s2``
      - VSS
      - south
-     - 4.80 mA
+     - 4.96 mA
 
-The VDD pads carry 34.87 mA together and the VSS pads 34.87 mA, which matches
+The VDD pads carry 35.89 mA together and the VSS pads 35.89 mA, which matches
 the grid's power. Note that these currents leave out the pad cells' own draw
 from the core supply, since sign-off leaves the pads out of its grid. The pad
 cells' internal power in the same run is 3.58 mW in all, split between their
@@ -177,9 +188,9 @@ kinds:
   (TopMetal2 for VDD, TopMetal1 for VSS) and the TopVia2 arrays on those straps
 
 The table gives the worst segment of each layer and kind at 1.25 times the
-peak, from the release run (``runs/release_1.rst``) at commit
-``5999e18``. Each one is given as a share of the LEF limit and as a share of
-the 70% of it that the specification allows.
+peak, from the Revision B record run (``runs/signoff_6.rst``). Each one
+is given as a share of the LEF limit and as a share of the 70% of it that
+the specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +203,16 @@ the 70% of it that the specification allows.
      - Share of 70%
    * - Metal1
      - wire
-     - 0.1415 mA/um
+     - 0.1158 mA/um
      - 1 mA/um
-     - 14.1%
-     - 20.2%
+     - 11.6%
+     - 16.5%
    * - Via1
      - via
-     - 0.0044 mA a cut
+     - 0.0040 mA a cut
      - 0.4 mA a cut
-     - 1.1%
-     - 1.6%
+     - 1.0%
+     - 1.4%
    * - Metal2
      - wire
      - 0.0120 mA/um
@@ -210,95 +221,96 @@ the 70% of it that the specification allows.
      - 0.9%
    * - Via2
      - via
-     - 0.0044 mA a cut
+     - 0.0040 mA a cut
      - 0.4 mA a cut
-     - 1.1%
-     - 1.6%
+     - 1.0%
+     - 1.4%
    * - Metal3
      - wire
-     - 0.0037 mA/um
+     - 0.0038 mA/um
      - 2 mA/um
      - 0.2%
      - 0.3%
    * - Via3
      - via
-     - 0.0044 mA a cut
+     - 0.0040 mA a cut
      - 0.4 mA a cut
-     - 1.1%
-     - 1.6%
+     - 1.0%
+     - 1.4%
    * - Metal4
      - wire
-     - 0.0772 mA/um
+     - 0.0787 mA/um
      - 2 mA/um
      - 3.9%
-     - 5.5%
+     - 5.6%
    * - Via4
      - via
-     - 0.0044 mA a cut
+     - 0.0040 mA a cut
      - 0.4 mA a cut
-     - 1.1%
-     - 1.6%
+     - 1.0%
+     - 1.4%
    * - Metal5
      - wire
-     - 0.1012 mA/um
+     - 0.1029 mA/um
      - 2 mA/um
      - 5.1%
-     - 7.2%
+     - 7.3%
    * - TopVia1
      - via
-     - 0.0568 mA a cut
+     - 0.0577 mA a cut
      - 1.4 mA a cut
      - 4.1%
-     - 5.8%
+     - 5.9%
    * - TopMetal1
      - wire
-     - 0.7078 mA/um
+     - 0.7181 mA/um
      - 15 mA/um
-     - 4.7%
-     - 6.7%
+     - 4.8%
+     - 6.8%
    * - TopMetal1
      - pad connection
-     - 0.3867 mA/um
+     - 0.3933 mA/um
      - 15 mA/um
      - 2.6%
      - 3.7%
    * - TopVia2
      - via
-     - 0.1320 mA a cut
+     - 0.1351 mA a cut
      - 10 mA a cut
-     - 1.3%
+     - 1.4%
      - 1.9%
    * - TopVia2
      - pad connection
-     - 0.4336 mA a cut
+     - 0.4524 mA a cut
      - 10 mA a cut
-     - 4.3%
-     - 6.2%
+     - 4.5%
+     - 6.5%
    * - TopMetal2
      - wire
-     - 0.3493 mA/um
+     - 0.3605 mA/um
      - 16 mA/um
-     - 2.2%
-     - 3.1%
+     - 2.3%
+     - 3.2%
    * - TopMetal2
      - pad connection
-     - 0.3318 mA/um
+     - 0.3412 mA/um
      - 16 mA/um
      - 2.1%
      - 3.0%
 
-The worst segment on the chip is a 0.26 um wide piece of Metal1, where a VSS
-rail reaches a cell's own supply pin (0.037 mA, 20.2% of what is allowed).
-The busiest pad connection is the TopVia2 array under the VSS strap of
-``u_pad_vss_s0``, at 6.2% of what is allowed. The pad straps carry at most
-7.7 mA each, well below the 210 mA (TopMetal1) and 224 mA (TopMetal2) that
-a 20 um strap may carry.
+The worst segment on the chip is a vertical piece of VSS Metal1, 0.25 um
+wide, at x = 1,814.81 um (0.029 mA, 16.5% of what is allowed). In release
+1.0 it was 20.2% (``runs/release_1.rst``). The busiest pad connection is the
+TopVia2 array under the VSS strap of ``u_pad_vss_s0``, at 6.5% of what is
+allowed. The pad straps carry at most 7.9 mA each (the TopMetal1 strap of
+``u_pad_vss_n1``), well below the 210 mA (TopMetal1) and 224 mA (TopMetal2)
+that a 20 um strap may carry.
 
 Some segments are not judged because they lie on metal that belongs to a
-cell, not to the grid. In the release run (``runs/release_1.rst``) at
-commit ``5999e18`` these were 2,022 segments on the SRAMs' and pad cells'
-own supply pins, including the pad ring's supply buses, and 1,522 segments
-that lie on a standard cell's supply pin alone. The check fails if any other
+cell, not to the grid. In the Revision B record run (``runs/signoff_6.rst``)
+these were 2,022 segments on the SRAMs' and pad cells' own supply pins,
+including the pad ring's supply buses, and 1,990 segments that lie on a
+standard cell's supply pin alone. The check fails if any other
 segment matches no supply shape, and none did.
 
 The LEF gives the limits of the cut layers without a unit. The kit's SG13G2
@@ -352,9 +364,12 @@ Reset and start-up
    first transfer is taken in full.
 4. Optionally run mbist, which needs the channels in soft reset, as they
    are after ``rst_n``.
-5. Write each ``CH_SPEED`` to the disc speed, then clear the channel's bit
+5. Optionally program the ATIP check (0x07 to 0x0C), which takes writes
+   only while every channel is in soft reset. After ``rst_n`` the chip uses
+   the fixed check of release 1.0. Known risks below gives an example.
+6. Write each ``CH_SPEED`` to the disc speed, then clear the channel's bit
    in ``CHANNEL_RESET``.
-6. Discard every host frame whose filling bit is set. The first 112 frames
+7. Discard every host frame whose filling bit is set. The first 112 frames
    after a channel leaves soft reset carry it, and their data is not the
    disc's.
 
@@ -376,13 +391,17 @@ board that does not test. No chain ends on the first stage of a
 synchronizer. The SRAMs are not in the chains and are tested by mbist.
 
 Every register is swapped for a scan flop and stitched by location into
-four chains of equal length, 1,357 flops each in the final netlist of
-commit ``5999e18``, so one load takes 1,357 shift cycles (54.3 us at
-25 MHz). The only falling-edge flop, the SPI output register, stands at the
-head of chain 1. A bit applied to ``scan_in[1]`` therefore shows at
-``scan_out[1]`` after 1,356 cycles, and the test program must use that
-unload latency for chain 1, although a load still sets all 1,357 flops.
-The scan shift check on the final netlist is described below.
+four chains. The Revision B final netlist has 5,609 scan flops, 88 of them
+the spare flops, in chains of 1,402, 1,402, 1,402 and 1,403 flops, so one
+load takes 1,403 shift cycles (56.1 us at 25 MHz). Release 1.0 had four
+chains of 1,357. The only falling-edge flop, the SPI output register, stands
+at the head of chain 0 in Revision B (of chain 1 in release 1.0). A bit
+applied to ``scan_in[0]`` therefore shows at ``scan_out[0]`` after 1,401
+cycles, and the test program must use that unload latency for chain 0,
+although a load still sets all 1,402 flops. The stitch places the chains
+anew for every netlist, so the test program must take chain lengths and
+order from the chain list of the netlist that it tests. The scan shift
+check on the final netlist is described below.
 
 MBIST use
 ---------
@@ -400,10 +419,14 @@ Hand-off views
 --------------
 
 ``make views`` builds every hand-off file from the routed layout into
-``build/views/``, and each file is also a make target of its own. Every
-file below was built by the release run (``runs/release_1.rst``) from a
-clean checkout of the release commit ``5999e18``, and sign-off judged that
-layout. The run is still open on one item, given under Not signed off yet.
+``build/views/``, and each file is also a make target of its own. For
+release 1.1 every file below is built by the release run from a clean
+checkout of the release commit ``RELEASE_1_1_COMMIT``, on the Revision B
+layout of commit 4c63a3d. The figures of the views given here come from
+views built on that layout for the Revision B record run
+(``runs/signoff_6.rst``). The layout is still open on one item of
+sign-off, given under Not signed off yet. Release 1.0's views were built
+by its release run (``runs/release_1.rst``) at commit 5999e18.
 
 .. list-table::
    :header-rows: 1
@@ -417,53 +440,53 @@ layout. The run is still open on one item, given under Not signed off yet.
    * - GDS of the chip with seal ring, fill, pads and SRAMs
      - ``views``
      - ``views/berneray.gds``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - Abstract LEF
      - ``views``
      - ``views/berneray.lef``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - Liberty, func mode, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.lib``,
        ``views/berneray_typ_1p20V_25C.lib``,
        ``views/berneray_fast_1p32V_m40C.lib``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - Liberty, shift mode, one per corner
      - ``views``
      - ``views/berneray_shift_slow_1p08V_125C.lib``,
        ``views/berneray_shift_typ_1p20V_25C.lib``,
        ``views/berneray_shift_fast_1p32V_m40C.lib``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - Final netlist
      - ``views``
      - ``views/berneray.v`` (without the ring's corners and fillers),
        ``views/berneray_full.v`` (every cell)
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - SPEF, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.spef``,
        ``views/berneray_typ_1p20V_25C.spef``,
        ``views/berneray_fast_1p32V_m40C.spef``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
    * - SDC, one per mode
      - ``views``
      - ``views/berneray_func.sdc``, ``views/berneray_shift.sdc``,
        ``views/berneray_mbist.sdc``
-     - ``5999e18``
-     - ``runs/release_1.rst``
+     - ``RELEASE_1_1_COMMIT``
+     - ``RELEASE_1_1_COMMIT``
 
 The GDS carries the project's Activ, GatPoly and metal fill and the PDK's
 metal fill. The LEF is an abstract of 2,234 um by 2,234 um, class BLOCK,
 with 52 pins (48 signals and VDD, VSS, IOVDD, IOVSS) on the bond pads'
 TopMetal2. The parasitics come from one extraction, written for each corner
 with the capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast) and
-with nominal resistance. Of the views of commit ``5999e18``, the final
+with nominal resistance. Of the views of the Revision B layout, the final
 netlist was simulated by the scan and MBIST checks below, the view stage
 read every SPEF into its timing sessions and read every timing model back
 at the constraints' operating point, and the GDS has the same SHA-256 as
@@ -554,9 +577,10 @@ the timer's reading of ``host_data[0]`` and ``spi_miso`` at slow equals the
 stage's own reading of the tables to 0.1 ps. That reading is within 5.2 ps
 of the chip on every output arc of the six models, the most being
 ``spi_miso``, latest rising, at the typical corner in func and shift. The
-views of commit ``5999e18`` pass the same stage check with the same largest
-difference, 5.2 ps on ``spi_miso``, latest rising, at the typical corner in
-func and shift. The before and after table was not measured again on them.
+views of release 1.0 (commit 5999e18) and of the Revision B layout pass the
+same stage check with the same largest difference, 5.2 ps on ``spi_miso``,
+latest rising, at the typical corner in func and shift. The before and
+after table was not measured again on either of them.
 
 The fix matters most for host hold at the fast corner. In the view session
 of commit ba99fb0 the chip has 0.30 ns of hold slack on ``host_data[0]``
@@ -569,39 +593,44 @@ off, so the board's reading errs on the safe side. The board must time the
 models with propagated clocks, because with ideal clocks the timer takes
 the ``clk`` pin's clock tree delays off the output arcs (1.9 ns from the
 latest ``host_data[0]`` arc at slow, in the same views). These hold figures
-were not read again on the layout of commit ``5999e18``, whose clock tree
-differs, because the divider is now clocked from the ``clk`` pad's net.
+were not read again on the layouts of release 1.0 and Revision B, whose
+clock tree differs, because the divider is now clocked from the ``clk``
+pad's net.
 
 The model writer gives the forwarded clock ``clk_io_out`` no arc, because
 it is a generated clock on the port, so the view script adds a ``clk`` to
 ``clk_io_out`` arc to each func model (rise and fall, early and late),
 timed over the same input transitions and loads as the host outputs. With
 that arc the board can define ``clk_io_out`` as ``clk`` divided by two and
-time the host and front-end pads against it. In the views of commit
-``5999e18``, the late rising arc at the first table point (0 ns on the
-clock and the model pin's own load of 0.021 to 0.026 pF) is 4.87 ns (slow),
-2.93 ns (typical) and 2.02 ns (fast), and the early one 4.40, 2.65 and
-1.82 ns. At the constraints' operating point (1 ns on the clock, 10 pF) the
-view stage reads the late rising arc back as 6.25, 3.85 and 2.69 ns, each
-within 0.2 ps of the chip. Before the divider was clocked from the ``clk``
-pad's net, the first table point read 5.96 ns at slow (views of commit
-b35c68c).
+time the host and front-end pads against it. In the views of the
+Revision B layout, the late rising arc at the first table point (0 ns on
+the clock and the model pin's own load) is 4.876 ns (slow), 2.931 ns
+(typical) and 2.013 ns (fast), and the early one 4.406, 2.648 and
+1.819 ns. At the constraints' operating point (1 ns on the clock, 10 pF)
+the view stage reads the late rising arc back as 6.25, 3.85 and 2.69 ns,
+within 0.42, 0.17 and 0.21 ps of the chip. Release 1.0's views read 4.87,
+2.93 and 2.02 ns at the first table point (``runs/release_1.rst``), and
+before the divider was clocked from the ``clk`` pad's net, that point read
+5.96 ns at slow (views of commit b35c68c).
 
 The shift models time every port against ``clk`` at 25 MHz with
 ``test_mode`` at 1, which therefore has no arc. Every ``scan_in`` has a
 setup and a hold arc and every ``scan_out`` a clock-to-output arc, all on
 ``clk``, and the view script fails when one of them is missing. The
 shift constraints leave ``scan_en`` free so that capture is timed too, so
-``scan_en`` has arcs as well. ``scan_in[1]`` is taken on the falling edge
-of ``clk``, because the head of its chain is the SPI output register. At
-25 MHz it must therefore be valid by the falling edge, 20 ns after the
-rising edge, where the other scan inputs have until the next rising edge.
+``scan_en`` has arcs as well. In Revision B ``scan_in[0]`` is taken on the
+falling edge of ``clk``, because the head of its chain is the SPI output
+register, and the view stage reports that edge at ``scan_in[0]`` in every
+shift model (in release 1.0 it was ``scan_in[1]``). At 25 MHz that input
+must therefore be valid by the falling edge, 20 ns after the rising edge,
+where the other scan inputs have until the next rising edge.
 The tester could work from the shift constraints alone, since the chip
 meets their 10 ns budgets at both corners, but the models give it the real
 windows and that edge. In shift models built from the routed layout of
 commit b35c68c, ``scan_in[1]`` keeps 9.6 ns of setup slack against its
 10 ns budget at the slow corner and the other scan inputs 27.1 ns. These
-slacks were not read again from the shift models of commit ``5999e18``.
+slacks were not read again from the shift models of release 1.0 or of
+Revision B.
 
 Exceptions in the func models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,8 +642,8 @@ synchronizer. Its ``rst_n`` arcs do not carry the 20 ns bound from
 clock edge. We timed the same paths three ways at the slow corner, on the
 routed layout of commit b35c68c and its slow func model, with the port
 budgets of the func constraints, 1 ns input slews and propagated clocks.
-The table has not been timed again on the layout of commit ``5999e18``,
-whose clock tree differs.
+The table has not been timed again on the layouts of release 1.0 and
+Revision B, whose clock tree differs.
 
 .. list-table:: Worst slack of the paths that the exceptions cover
    :header-rows: 1
@@ -678,8 +707,8 @@ against its own SRAM. It prints one line per run with ``MBIST_STATUS`` and
 seen, then ``mbist: PASS`` or ``mbist: FAIL``. A pass has the clean run at
 ``MBIST_STATUS 0x02`` and ``MBIST_FAIL 0x00``.
 
-Lines printed on the layout of the release run (``runs/release_1.rst``)
-at commit ``5999e18``::
+Lines printed on the Revision B layout in the Revision B record run
+(``runs/signoff_6.rst``), the same as release 1.0's::
 
    clean: MBIST_STATUS 0x02, MBIST_FAIL 0x00 (expected 0x02, 0x00), done seen by 122.8 us
    stuck bit 5:517:9:1: MBIST_STATUS 0x06, MBIST_FAIL 0x20 (expected 0x06, 0x20), done seen by 122.8 us
@@ -699,31 +728,166 @@ line per chain with its flop count and the shift delay from ``scan_in`` to
 is the falling-edge flop), a line with the total, then ``scan: PASS`` or
 ``scan: FAIL``.
 
-Lines printed on the layout of the release run (``runs/release_1.rst``)
-at commit ``5999e18``::
+Lines printed on the Revision B layout in the Revision B record run
+(``runs/signoff_6.rst``)::
 
-   chain 0: 1357 flops listed (0 on the falling edge), scan_out repeats scan_in after 1357 cycles, 1357 expected
-   chain 1: 1357 flops listed (1 on the falling edge), scan_out repeats scan_in after 1356 cycles, 1356 expected
-   chain 2: 1357 flops listed (0 on the falling edge), scan_out repeats scan_in after 1357 cycles, 1357 expected
-   chain 3: 1357 flops listed (0 on the falling edge), scan_out repeats scan_in after 1357 cycles, 1357 expected
-   5428 flops loaded and unloaded at 40 ns, 2794 shift cycles
+   chain 0: 1402 flops listed (1 on the falling edge), scan_out repeats scan_in after 1401 cycles, 1401 expected
+   chain 1: 1402 flops listed (0 on the falling edge), scan_out repeats scan_in after 1402 cycles, 1402 expected
+   chain 2: 1402 flops listed (0 on the falling edge), scan_out repeats scan_in after 1402 cycles, 1402 expected
+   chain 3: 1403 flops listed (0 on the falling edge), scan_out repeats scan_in after 1403 cycles, 1403 expected
+   5609 flops loaded and unloaded at 40 ns, 2886 shift cycles
    scan: PASS
+
+In release 1.0 (``runs/release_1.rst``) the same check loaded and unloaded
+5,428 flops in four chains of 1,357.
+
+Spare cells
+-----------
+
+Revision B leaves spare cells in the base layers, so that a small logic
+fix after tape-out can be made in metal alone. There are 44 groups, and
+every logic cell of the routed layout lies within 150 um of a group's
+centre.
+
+32 groups stand on a grid of 8 columns by 4 rows over the band between the
+SRAM rows, centred at x = 457.08 + 188.4 i and y = 818.70 + 198.8 j um
+(group 4i + j). Beside the SRAM rows, where that grid would fall on the
+macros, groups 32 to 43 stand at x = 478.61 um (west column), 1,142.90 um
+(the pads' channel between the channel pairs) and 1,780.77 um (east
+column), each at y = 452.0, 630.2, 1,603.8 and 1,782.0 um. A group spans
+four rows, about 28 by 15 um. In the Revision B placement the registers of
+the four ATIP framers sit in the band's west column, so since commit
+4c63a3d its four groups (0 to 3, at x = 457.08 um) hold two more XOR2 and
+two more XNOR2 each, for a fix of the ATIP check. Before that commit the
+extra cells were in groups 6, 9, 15 and 16, which were nearest the
+framers in release 1.0's placement (``runs/spares_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - In all
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 88
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 88
+   * - ``sg13g2_inv_4``
+     - 2
+     - 88
+   * - ``sg13g2_buf_4``
+     - 2
+     - 88
+   * - ``sg13g2_xor2_1``
+     - 2 (4 in groups 0 to 3)
+     - 96
+   * - ``sg13g2_xnor2_1``
+     - 2 (4 in groups 0 to 3)
+     - 96
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 88
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 44
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 44
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - 88
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 2
+     - 88
+   * - ``sg13g2_tielo``
+     - 6 (7 in groups 0 to 3)
+     - 268
+
+That is 896 spare cells and 268 tie cells, 17,984 um\ :sup:`2` in all.
+Every input of a spare is tied low by a tie cell that drives at most eight
+inputs (1,836 inputs on the 268 tie cells), and every output is left open.
+The instances are named ``spare_N_*`` after their group.
+
+The spare flops are the same scan flop that the stitch uses for every
+register. Their clock pins hang on leaf nets of the ``clk`` tree like any
+register's, their reset is the core's ``clk`` reset, and the stitch puts
+them on the four scan chains, so scan tests them. Their D pins are tied
+low. A fix that needs a register on ``clk`` therefore never has to join a
+clock net in metal. Note that they are on ``clk`` alone, so a fix that
+needs a register on ``clk_io`` or ``spi_sclk`` cannot use them.
+
+The groups are placed and fixed in the floorplan stage, before the scan
+stitch and the tree, and the gates and tie cells are dont_touch. The spare
+flops are not, because the tree, the reset's buffers, the stitch and hold
+repair all reconnect their pins. Every stage from the floorplan to the ECO
+checks each spare's master, place, fixed status and tied inputs against
+the floorplan's record before it saves its layout, and stops on any
+difference. On the Revision B layout every stage found all 1,164 cells as
+the floorplan placed them. Sign-off's structure check finds nothing to
+report in the spares, so they need no allowance.
+
+``make own-spares`` measures the distance from every logic cell to the
+centre of its nearest group and fails beyond 150 um. On the routed
+Revision B layout in the Revision B record run (``runs/signoff_6.rst``) it
+printed::
+
+   spare reach: 44 groups of 26 to 31 cells, 1164 spare cells, 40710 logic cells in build/flow/eco/berneray.def
+   50th percentile 76.4 um  90th percentile 107.5 um  99th percentile 126.3 um
+   spare reach: PASS, worst 145.1 um, within 150 um
+
+The worst cell is a clock buffer (``clkbuf_0__00245_``) at the north edge
+of the west column, beside the SRAM row.
+
+A metal-only fix takes the nearest spare of the kind that it needs, cuts
+the tie from each input that it uses, and routes the new connections
+between existing pins. The tie net is cut next to the spare's input pin,
+which is a change in Metal1 and Metal2 (the pin and its first via). The
+tie nets themselves run on Metal1 to Metal3, and three of them on Metal4.
+For example, to invert an enable, the fix cuts the tie at the A input of
+an ``sg13g2_inv_4``, joins the enable to A and Y to the loads, and cuts the
+enable's old wires to those loads. Every change of such a fix is in the
+signal routing, on Metal1 to Metal5 and Via1 to Via4, and the metal fill
+of the changed layers is drawn again. No cell is added, moved or resized,
+so the base layers stay as they are: Activ, GatPoly, the implants and Cont,
+with the project's Activ and GatPoly fill. TopVia1, TopMetal1, TopVia2 and
+TopMetal2 carry only the power grid and stay too. A fix must pass sign-off
+again like any layout.
+
+The metal-only ECO stage, which would make such a change and show that
+the base layers are unchanged, is not built yet, and no fix has been tried
+with the spares.
 
 Not signed off yet
 ------------------
 
-The RTL is frozen at commit 0ee8d7f. The release run (``runs/release_1.rst``)
-was ``make signoff`` from a clean checkout of the release commit ``5999e18``.
-It built the layout, GDS and views and gave SIGNOFF OPEN. 30 checks passed,
-among them slack in every mode and corner (1.328 ns of setup slack at the
-slow corner, 0.074 ns of hold slack at the fast corner), equivalence with
-the synthesized netlist and the RTL, gate-level simulation, power (44.92 mW
-at the peak workload) and static drop (0.23% on VSS at the peak workload),
-DRC with density and LVS. All four planted faults were caught. The
-project's own checks passed on the same layout: scan shift, MBIST and
-four-state simulations, TopMetal2 spacing, clocks and utilization, signal
-layers, current density at 1.25 times the peak workload's power, and the
-stricter antenna deck (``make own-antenna``), which found no marker.
+The Revision B RTL is frozen at commit ``RTL_FREEZE_B_COMMIT``, and release
+1.0's was frozen at 0ee8d7f. Sign-off's checks were run on the routed
+Revision B layout in parts, on the same routed DEF: the timing checks, the
+layout checks, and DRC and LVS. Every check that they ran passed, apart
+from the routing item below and the goals check. Among them were slack in every mode and corner (1.442 ns
+of setup slack at the slow corner, 0.0746 ns of hold slack at the fast
+corner), equivalence with the synthesized netlist, power (45.90 mW at the
+peak workload), static drop (0.236% on VSS at the peak workload), and DRC
+with density (863 rules with the kit's extra rules, no
+marker) and LVS. The project's own checks passed on the same layout: scan
+shift, MBIST and four-state simulations, TopMetal2 spacing, clocks and
+starting utilization (53.27%), signal layers, current density at 1.25
+times the peak workload's power, the stricter antenna deck (no marker) and
+spare reach.
+
+Those runs left out the function checks (testbench, coverage, mutants,
+gate-level runs and planted faults) and the record check. The goals check
+met the die-area goal but gave an error on the throughput goal, which it
+could not judge there, because the throughput comes from the testbench's
+run. The Revision B record run (``runs/signoff_6.rst``)
+is the whole sign-off of this layout.
+
+Equivalence with the RTL passed, but one of its 17,332 compare points is
+not proved. The ``crc_good`` register of channel 2's ATIP framer rests on
+64 random runs of 20,000 cycles, which found no difference, and every
+other register, output and macro input is proved.
 
 One item stays open. The routing check's layer bar counts the chip's 48
 signal port pins, which the layout draws on the TopMetal2 of their bond
@@ -732,42 +896,75 @@ pads, as every wire-bonded pad needs. Sign-off reports it as::
    fail top_layer: 48 nets above Metal5: clk on TopMetal2 at 1061.000 2129.000 um, ...
 
 It is on the pending list as a fault of the check, and the project's
-signal-layer check on the routed layout stands in for it.
+signal-layer check on the routed layout stands in for it. It found no
+signal or clock wire or via above Metal5. Release 1.0's release run
+(``runs/release_1.rst``) ended the same way, SIGNOFF OPEN on this item
+alone.
 
 Known risks
 -----------
 
-The ATIP CRC-14 generator (x^14 + x^12 + x^10 + x^7 + x^4 + x^2 + 1), the
-complement of the check bits on the disc and the ATIP sync pattern
-(11101000 after a low level, 00010111 after a high one) are assumptions.
-They were not checked against the recordable-disc standard. If one of them
-is wrong, every ATIP frame fails its CRC or the framer never locks, and no
-EFM frame gets a valid time tag.
+The ATIP check of release 1.0 rests on three assumptions that could not be
+checked against the recordable-disc standard: the CRC-14 generator
+(x^14 + x^12 + x^10 + x^7 + x^4 + x^2 + 1), the complement of the check
+bits on the disc, and the sync pattern (11101000 after a low level,
+00010111 after a high one). If one of them is wrong, every ATIP frame fails
+its CRC or the framer never locks. The channels still decode their data,
+but no EFM frame gets a valid time tag.
 
-A correction changes one group of constants in each description. In the
-reference model these are the four constants at the head of its ATIP
-module (``CRC_POLYNOMIAL``, ``CRC_INVERTED``, ``SYNC_AFTER_LOW`` and
-``SYNC_AFTER_HIGH``). In the RTL they are the fourteen XOR equations of
-``atip_crc``, which follow from the generator, and in ``atip_framer`` the
-complement in the CRC compare and the two sync constants. The testbench's
-ATIP encoder and the two wobble unit testbenches hold their own copies,
-and the specification's table of check bits follows from the generator.
+Revision B turns each of these into a register (the interface, Registers),
+and the check stays the fixed one of release 1.0 until ``ATIP_CONTROL``
+selects the registers. With the registers' reset values the programmable
+check gives the fixed check's verdict for every time and check word
+(``make formal-atip``). A correction then costs a register write:
 
-After tape-out the correction would cost new base layers. This is an
-estimate, and no ECO was tried. The final netlist is flat, so only
-registers keep their hierarchical names. It holds 86 instances named
-``u_core.u_wobble_N.u_framer.*`` in each channel and none named after
-``atip_crc``. The input cone of each channel's ``crc_good`` register, traced
-back to registers, holds 147 to 152 cells, 595 for the four channels, of
-which 400 are XOR and XNOR gates. A new generator changes that XOR tree,
-and a change of the inversion or of the sync pattern changes the compare
-logic of the same cones and the sync decode beside them. The netlist has no
-spare cells: no instance is named as one, every logic cell drives a load,
-and the free room holds only fill cells. A gate change therefore needs new
-cells placed in that room and rerouted, so new front-end masks (Activ,
-GatPoly, implants and contacts, with the project's own Activ and GatPoly
-fill) and new Metal1 to Metal5 with their vias. Only TopMetal1 and
-TopMetal2, which carry the power grid, and the pad openings could be kept.
+* A different generator is written to ``ATIP_GENERATOR`` (0x08, 0x09), the
+  coefficients of x^13 down to x^0 with x^14 implied.
+* A check that the disc carries plain, or inverted in some bits only, is a
+  different ``ATIP_CHECK_MASK`` (0x0A, 0x0B). A mask of 0 is a plain
+  remainder and 0x3FFF the complement.
+* A CRC register that starts from a non-zero value is also covered by the
+  mask. Because the message is always 24 bits long, the start value only
+  adds the remainder that it leaves after 24 zero bits, and the mask
+  takes that constant XOR the disc's inversion (the specification,
+  Programmable check).
+* A different sync pattern is written to ``ATIP_SYNC`` (0x0C), the cells
+  after a low level with the first cell in bit 7. The pattern after a high
+  level is its complement.
+
+The registers take writes only while all four channels are held in soft
+reset, and ignore any other write without a trace. Software therefore sets
+all four ``CHANNEL_RESET`` bits, writes 0x08 to 0x0C, sets ``custom`` in
+``ATIP_CONTROL`` (0x07), reads the registers back and then releases the
+channels. For a generator of 0x2C1B, a mask of 0x1234 and a
+sync of 0xB8 that is 0x0F to ``CHANNEL_RESET``, then 0x1B, 0x2C, 0x34, 0x12
+and 0xB8 to 0x08 to 0x0C, then 0x01 to ``ATIP_CONTROL``. ``rst_n`` returns
+every ATIP register to its reset value, that is, to the fixed check.
+
+The programmable check does not cover a different bit order, frame length
+or field layout of the ATIP frame. The framer's cell and bit counting, its
+time register and the bits that the CRC covers are fixed in logic, so such
+a correction changes the framer and the reference model. After tape-out we
+expect it to cost new base layers, since it is more than the few spare
+cells near the framers can replace. This is an estimate, and no ECO was
+tried.
+
+What a correction costs after tape-out, in short:
+
+* the generator, the inversion, a non-zero start value or the sync pattern:
+  a register write at start-up, and no change to the chip
+* a small logic change elsewhere: a metal-only fix with the spare cells
+  (Spare cells above), which changes Metal1 to Metal5 and Via1 to Via4
+  and keeps the base layers and the TopMetal power grid. The ECO stage
+  for it is not built and no such fix was tried, so this is an estimate.
+* a different bit order, frame length or field layout of the ATIP frame, or
+  a change too large for the spares: new front-end masks (Activ, GatPoly,
+  implants and contacts, with the project's own Activ and GatPoly fill)
+  and new Metal1 to Metal5 with their vias. Only TopMetal1 and TopMetal2,
+  which carry the power grid, and the pad openings could be kept.
+
+Release 1.0 has neither the registers nor spare cells, so on release 1.0
+every one of these corrections costs new base layers.
 
 The other open items are these, and the README's known weaknesses say more.
 
@@ -775,8 +972,10 @@ The other open items are these, and the README's known weaknesses say more.
   the 5% derate, and the view stage holds them to 10 ps of the chip. Their
   output transition tables are still the model writer's own and were not
   compared with the chip.
-* Sign-off's mutant tally lists six survivors. Unit testbenches catch four
-  of them, and two are proved to change no output of their unit.
+* In release 1.0 (``runs/release_1.rst``) sign-off's mutant tally lists six
+  survivors. Unit testbenches catch four of them, and two are proved to
+  change no output of their unit. The tally was not part of the partial
+  runs on Revision B.
 * The tag rule at 1x and ATIP updates at every cycle of the tag latch and
   header copy are tested only in unit testbenches, and the chip's
   testbench reaches three cycles of that window.
@@ -787,5 +986,9 @@ The other open items are these, and the README's known weaknesses say more.
   on a large top they added about 17,000 buffers and overflowed the global
   route. The setup and hold slack figures therefore hold no margin for
   crosstalk beyond the 5% derate.
+* The spare cells have not been used by a metal-only ECO, and the stage
+  for one is not built.
+* One compare point of the Revision B netlist against the RTL, channel 2's
+  ``crc_good``, rests on random simulation instead of a proof.
 * The open sign-off item above, the routing check's count of the pads'
   own pins.
