@@ -1,6 +1,84 @@
 Berneray-CIRC release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is Revision B of Berneray-CIRC. It lets software correct the
+ATIP check and leaves spare cells for a later fix in metal, in release
+1.0's die of 2,234 um by 2,234 um, pad ring and SRAM rows. Everything else
+behaves as in release 1.0, and with ``ATIP_CONTROL`` at its reset value the
+chip checks ATIP frames exactly as release 1.0 does. The RTL is the one
+frozen at commit ``RTL_FREEZE_B_COMMIT``, and the release commit is
+``RELEASE_1_1_COMMIT``. The figures below come from the Revision B record
+run (``runs/signoff_6.rst``) on the layout of commit 4c63a3d.
+
+The chip is **not signed off**. The one open item is the same as in
+release 1.0: the routing check counts the 48 signal port pins on the bond
+pads' TopMetal2 as nets above the signal layers, and the project's own
+layer check stands in. It finds no signal or clock wire or via above
+Metal5.
+
+Deliverables
+~~~~~~~~~~~~
+
+The views are the same kinds as in release 1.0, rebuilt from the Revision B
+layout. The integration notes give the make target and file of each.
+
+Results
+~~~~~~~
+
+=========================================  ==============================
+check                                      result
+=========================================  ==============================
+setup slack, worst mode (slow, 5% OCV)     +1.442 ns
+hold slack, worst mode (fast)              +0.0746 ns
+power at the peak workload (typical)       45.90 mW
+static drop at the peak workload           0.236% (VSS)
+current density at 1.25 times peak         11.6% of the LEF limit at worst
+DRC (863 rules), LVS                       clean, no waiver
+stricter antenna deck                      no marker
+equivalence with the synthesized netlist   proved
+equivalence with the RTL                   17,331 of 17,332 points proved
+scan shift, four chains                    1,402 to 1,403 flops, pass
+MBIST on the final netlist                 pass, both planted stuck bits found
+spare reach                                145.1 um at worst (150 allowed)
+starting utilization                       53.27%
+=========================================  ==============================
+
+The one compare point against the RTL that is not proved, channel 2's
+``crc_good``, showed no difference in 64 random runs of 20,000 cycles. The
+testbench, coverage and mutant runs were not part of the partial runs on
+the Revision B layout, so their figures are still release 1.0's, below.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers 0x07 to 0x0C program the ATIP check: the CRC generator, a mask
+  on the received check bits, which also covers an inverted check and a
+  non-zero start value, and the sync pattern. They take writes only while
+  all four channels are in soft reset. ``ATIP_CONTROL`` selects them, and
+  each framer then runs a bit-serial CRC register, judged in the same
+  cycle as the fixed check.
+- ``REVISION`` (0x0D) reads 0x02.
+- 44 groups of spare cells, 896 cells and 268 tie cells, are placed and
+  fixed over the band and the columns. The 88 spare flops are on the clk
+  tree and in the scan chains, which now hold 5,609 flops, and the SPI
+  output register, the one falling-edge flop, now heads chain 0.
+- The floorplan keeps release 1.0's outline, so starting utilization rises
+  from 51.96% to 53.27%. Setup slack rose from 1.328 to 1.442 ns and power
+  from 44.92 to 45.90 mW.
+
+Known risks
+~~~~~~~~~~~
+
+A different bit order, frame length or field layout of the ATIP frame is
+not covered by the registers and would need new logic. The spare cells
+have not been used, since the metal-only ECO stage is not built. Crosstalk
+delay and noise are not analyzed. The integration notes list these and the
+other open items with what each correction costs, and the README's known
+weaknesses say what was not run.
+
 Release 1.0
 -----------
 
@@ -20,7 +98,7 @@ stays on the pending list with its reason, and the project's own layer check
 stands in. It finds no signal or clock wire or via above Metal5.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 Every view is rebuilt by ``make signoff`` from a clean checkout. The
 integration notes give the make target and file of each.
@@ -44,7 +122,7 @@ integration notes give the make target and file of each.
      - func, shift and mbist
 
 Results
--------
+~~~~~~~
 
 =========================================  ==============================
 check                                      result
@@ -63,7 +141,7 @@ coverage                                   98.2% of lines, 97.5% of branches
 =========================================  ==============================
 
 Changes since the last hand-off
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The I/O clock divider is clocked from the clk pad's net, next to the root
   of the clk tree. The clk_io registers now follow the clk registers by
@@ -79,7 +157,7 @@ Changes since the last hand-off
 - The die outline of 4,990,756 um2 is a sign-off goal, and it is met.
 
 Known risks
------------
+~~~~~~~~~~~
 
 The ATIP CRC-14 generator, its inversion and the ATIP sync pattern are
 assumptions that were not checked against the recordable-disc standard. If
