@@ -116,3 +116,10 @@ Sign-off's structure check reports nothing for the spares: it passed with no all
 ``[[allow]]`` entry with ``constant_output`` for ``spare_*`` failed it ("1 [[allow]] names that match
 no finding"), so ``signoff/berneray.toml`` has none. Not run here: the Revision B netlist, the
 four-state simulation, the GDS, DRC, LVS, power and IR, and a whole sign-off.
+
+On the Revision B netlist the framers' registers were placed in the band's west column, where none of
+groups 6, 9, 15 and 16 was the nearest group to them, so commit 4c63a3d gave the two extra XOR2 and
+XNOR2 to that column's four groups (0 to 3, ``spare_atip_groups`` in ``flow/settings.tcl``). The
+cell counts are unchanged. ``make own-spares`` on the routed Revision B layout of that commit passed
+with the worst cell at 145.1 um, a clock buffer at the north edge of the west column beside the SRAM
+row, and the 50th, 90th and 99th percentiles at 76.4, 107.5 and 126.3 um over 40,710 logic cells.
