@@ -261,8 +261,8 @@ um\ :sup:`2`) and ``spi_regs`` by 295 cells (3,859 um\ :sup:`2`). The
 new register bits that reset to 1, which the synthesis reports as held in
 their complement by the kit's reset-to-0 flip-flops. The budget is
 corrected to these figures, and no function was cut to meet it. In the
-outline of release 1.0 (2,273,913 um\ :sup:`2` of core) the logic and SRAM
-area give a starting utilization of 52.45% before scan and spare cells,
+outline of release 1.0 (2,273,189 um\ :sup:`2` of core) the logic and SRAM
+area give a starting utilization of 52.47% before scan and spare cells,
 against 51.96% at the freeze.
 
 Front end
@@ -1135,10 +1135,12 @@ The die is core-limited. The core is sized from the synthesized
 standard-cell area before scan (0.544 mm\ :sup:`2` at the frozen RTL)
 and the eight macros of 236.8 um by 336.46 um (0.637 mm\ :sup:`2`). At
 52% that is 2.27 mm\ :sup:`2`, and on the row and track grid the core is
-1,507.68 um wide and 1,508.22 um high, a starting utilization of 51.96%. Each side of the ring adds 362.88 um
+1,507.20 um wide and 1,508.22 um high (2,273,189 um\ :sup:`2`), a starting
+utilization of 51.96%. Each side of the ring adds 362.88 um
 (a 70 um seal-ring offset, a 70 um bond pad, a 180 um pad, and 42.88 um for
 the core ring and its gap, chosen so that the core corner falls on the
-30.24 um grid of the rows and tracks), so the die is 2,234 um square. That
+30.24 um grid of the rows and tracks), and the east side takes the rest,
+363.92 um, so the die is 2,234 um square. Revision B keeps this outline. That
 leaves 1,594 um between the 180 um corners on each side. The 18 pads of 80
 um on west and east take 1,440 um, with about 8 um of filler between
 neighbours. With 1 um between pads the die could shrink to 2,099 um before

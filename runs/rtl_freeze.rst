@@ -27,6 +27,10 @@ die                                2,234.00 x 2,234.00 um (4,990,756 um2)
 edge from die to core              362.88 um (363.44 um on the east)
 =================================  =====================
 
+The core width above is the floorplan's request. The layout's rows end at 1,507.20 um (2,273,189 um2),
+363.92 um from the east edge, as the floorplan stage's log and sign-off read it; the starting
+utilization of 51.96% is that of the rows.
+
 The core is near square and sized from the logic and SRAM area at 52%. The die adds 362.88 um on each
 side: 70 um of seal-ring offset, the 70 um bond pad, the 180 um pad and about 43 um to the core ring.
 Between the corner cells each edge has 1,594 um for its pads (2,234 um less the seal-ring offset, the bond pad and the 180 um corner at each end), against the 1,440 um that the 18 pads
