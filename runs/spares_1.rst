@@ -44,8 +44,8 @@ sg13g2_tielo      6 (7)      268
 
 That is 896 spare cells and 268 tie cells, 17,984 um2, with every input tied low on a tie cell of at
 most eight loads and every output open. The spare flops are the stitch's scan flop. Their clock is the
-clk pad's net and their reset the core's clk reset, so after the tree all 88 hang on ``clkbuf_leaf``
-nets, and each reset traces through repair's buffers to the core reset mux. The stitch put them on
+clk pad's net and their reset the core's clk reset, so after the tree all 88 hang on the leaf
+buffers' nets (``clknet_leaf_*``, driven by ``clkbuf_leaf_*``), and each reset traces through repair's buffers to the core reset mux. The stitch put them on
 the chains, which grew from four of 1,357 flops to four of 1,379. The gates and tie cells are
 dont_touch. The flops are not, because the tree, the reset's buffer tree, the stitch and hold repair
 all reconnect their pins, and a dont_touch pin can't be reconnected. Every stage from the floorplan
