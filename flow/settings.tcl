@@ -84,7 +84,8 @@ set spare_cells {
 }
 set spare_flop sg13g2_sdfrbpq_1
 # More XOR and XNOR in the band groups (column and row) by the four ATIP framers. With the spares in
-# place the framers' registers sit in the band's west column, 51 to 109 um from its groups.
+# place the framers' registers lie along the band's west column, and each framer's nearest group is
+# one of its four (50 to 108 um from the registers' centre).
 set spare_atip_groups {0 0 0 1 0 2 0 3}
 set spare_atip_cells {sg13g2_xor2_1 2 sg13g2_xnor2_1 2}
 # every input is tied low, with at most the kit's fanout limit of 8 pins on a tie cell
