@@ -421,7 +421,7 @@ Hand-off views
 ``make views`` builds every hand-off file from the routed layout into
 ``build/views/``, and each file is also a make target of its own. For
 release 1.1 every file below is built by the release run from a clean
-checkout of the release commit ``RELEASE_1_1_COMMIT``, on the Revision B
+checkout of the release commit (tag ``release-1.1``), on the Revision B
 layout of commit 4c63a3d. The figures of the views given here come from
 views built on that layout for the Revision B record run
 (``runs/signoff_6.rst``). The layout is still open on one item of
@@ -440,46 +440,46 @@ by its release run (``runs/release_1.rst``) at commit 5999e18.
    * - GDS of the chip with seal ring, fill, pads and SRAMs
      - ``views``
      - ``views/berneray.gds``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - Abstract LEF
      - ``views``
      - ``views/berneray.lef``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - Liberty, func mode, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.lib``,
        ``views/berneray_typ_1p20V_25C.lib``,
        ``views/berneray_fast_1p32V_m40C.lib``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - Liberty, shift mode, one per corner
      - ``views``
      - ``views/berneray_shift_slow_1p08V_125C.lib``,
        ``views/berneray_shift_typ_1p20V_25C.lib``,
        ``views/berneray_shift_fast_1p32V_m40C.lib``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - Final netlist
      - ``views``
      - ``views/berneray.v`` (without the ring's corners and fillers),
        ``views/berneray_full.v`` (every cell)
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - SPEF, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.spef``,
        ``views/berneray_typ_1p20V_25C.spef``,
        ``views/berneray_fast_1p32V_m40C.spef``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
    * - SDC, one per mode
      - ``views``
      - ``views/berneray_func.sdc``, ``views/berneray_shift.sdc``,
        ``views/berneray_mbist.sdc``
-     - ``RELEASE_1_1_COMMIT``
-     - ``RELEASE_1_1_COMMIT``
+     - tag ``release-1.1``
+     - ``runs/release_1_1.rst``
 
 The GDS carries the project's Activ, GatPoly and metal fill and the PDK's
 metal fill. The LEF is an abstract of 2,234 um by 2,234 um, class BLOCK,
@@ -862,7 +862,7 @@ with the spares.
 Not signed off yet
 ------------------
 
-The Revision B RTL is frozen at commit ``RTL_FREEZE_B_COMMIT``, and release
+The Revision B RTL is frozen at commit 9eb4d7e (``runs/rtl_freeze_b.rst``), and release
 1.0's was frozen at 0ee8d7f. Sign-off's checks were run on the routed
 Revision B layout in parts, on the same routed DEF: the timing checks, the
 layout checks, and DRC and LVS. Every check that they ran passed, apart

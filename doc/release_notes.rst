@@ -9,8 +9,8 @@ ATIP check and leaves spare cells for a later fix in metal, in release
 1.0's die of 2,234 um by 2,234 um, pad ring and SRAM rows. Everything else
 behaves as in release 1.0, and with ``ATIP_CONTROL`` at its reset value the
 chip checks ATIP frames exactly as release 1.0 does. The RTL is the one
-frozen at commit ``RTL_FREEZE_B_COMMIT``, and the release commit is
-``RELEASE_1_1_COMMIT``. The figures below come from the Revision B record
+frozen at commit 9eb4d7e (``runs/rtl_freeze_b.rst``), and the release commit is
+tagged ``release-1.1``. The figures below come from the Revision B record
 run (``runs/signoff_6.rst``) on the layout of commit 4c63a3d.
 
 The chip is **not signed off**. The one open item is the same as in
