@@ -136,3 +136,9 @@ name = "sram_write_through"
 patch = "tests/faults/sram_write_through.patch"
 command = "make unit-sram_1024x16"
 says = "with no read two cycles before"
+
+[[fault]]
+name = "deinterleave_whole_load"
+patch = "tests/faults/deinterleave_whole_load.patch"
+command = "make unit-circ_deinterleave"
+says = "the frame masks give"

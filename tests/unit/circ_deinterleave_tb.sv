@@ -1,4 +1,4 @@
-// Unit testbench of the tag latch: ATIP updates on every clk cycle around a frame start and around the header copy
+// Unit testbench of the tag latch and of the C1 word's masks for frames that are not whole
 `timescale 1ns/1ps
 
 module circ_deinterleave_tb;
@@ -254,6 +254,17 @@ module circ_deinterleave_tb;
   bit     lock_value = 1'b0;
   int     frames_started = 0;
   int     realign_pulses = 0;
+  bit     next_out_of_order = 1'b0;
+  bit     sending_out_of_order = 1'b0;
+
+  // Frames sent, for the C1 word check
+  typedef struct {
+    int     number;
+    bit     whole;
+    longint last_symbol_at;
+  } sent_frame_t;
+
+  sent_frame_t sent_frames [$];
 
   // Window bins: case kind by offset from the frame start, and updates by offset in the output slot
   localparam int KINDS = 9;
@@ -282,11 +293,17 @@ module circ_deinterleave_tb;
 
       // inputs of this cycle
       frame_start = (now == start_at);
-      if (frame_start) symbols_from = now + 4;
+      if (frame_start) begin
+        symbols_from = now + 4;
+        sending_out_of_order = next_out_of_order;
+        next_out_of_order = 1'b0;
+      end
       symbol_valid = 1'b0;
       if (symbols_from >= 0 && now >= symbols_from && (now - symbols_from) % 16 == 0 && (now - symbols_from) / 16 < 32) begin
         symbol_valid = 1'b1;
         symbol_lane = 5'((now - symbols_from) / 16);
+        if (sending_out_of_order && symbol_lane == 5'd6) symbol_lane = 5'd7;
+        else if (sending_out_of_order && symbol_lane == 5'd7) symbol_lane = 5'd6;
         symbol_data = 8'(frames_started * 7 + int'(symbol_lane));
       end
       boundary = (now == boundary_at);
@@ -313,6 +330,7 @@ module circ_deinterleave_tb;
       if (frame_start) begin
         model_frame_start(locked);
         frames_started++;
+        sent_frames.push_back('{frames_started, !sending_out_of_order, now + 4 + 31 * 16});
       end
       if (boundary) model_boundary(locked, boundary_time_frame, boundary_time_value);
     end
@@ -357,6 +375,57 @@ module circ_deinterleave_tb;
     end
   end
 
+  // C1 words against the masks of the fill rule
+  // With no erasures sent, a lane carries its frame's symbol unless that frame is not whole (even
+  // lanes) or the frame before is not whole or was never received (odd lanes).
+  sent_frame_t decoded;
+  sent_frame_t previous;
+  bit          previous_received = 1'b0;
+  int          c1_words = 0;
+  int          c1_beats = 0;
+  int          window_hits [2] = '{0, 0};
+
+  always @(negedge clk) begin
+    if (running && c1_in_valid) begin
+      if (c1_in_first) begin
+        if (c1_words > 0) begin
+          previous = decoded;
+          previous_received = 1'b1;
+          if (c1_beats != C1_IN_BEATS) fail($sformatf("C1 word of frame %0d had %0d beats", decoded.number, c1_beats));
+        end
+        if (sent_frames.size() == 0) begin
+          fail("C1 word with no frame sent for it");
+          decoded = '{0, 1'b0, 0};
+        end else begin
+          decoded = sent_frames.pop_front();
+        end
+        c1_words++;
+        c1_beats = 0;
+
+        // the next frame completed after the decision and before the first read
+        if (sent_frames.size() != 0 && sent_frames[0].whole != decoded.whole &&
+            sent_frames[0].last_symbol_at >= now - longint'(round_cycle) &&
+            sent_frames[0].last_symbol_at < now - longint'(round_cycle) + C1_READ_START)
+          window_hits[decoded.whole]++;
+      end
+
+      for (int i = 0; i < S; i++) begin
+        int         lane;
+        int         number;
+        bit         usable;
+        logic [7:0] wanted_symbol;
+        lane = c1_beats * S + i;
+        number = (lane % 2 == 0) ? decoded.number : previous.number;
+        usable = (lane % 2 == 0) ? decoded.whole : (previous_received && previous.whole);
+        wanted_symbol = usable ? 8'(number * 7 + lane) : 8'h00;
+        if (c1_in_symbol[i] !== wanted_symbol || c1_in_erasure[i] !== !usable)
+          fail($sformatf("C1 word of frame %0d, lane %0d: symbol %02h erasure %0b, the frame masks give %02h erasure %0b",
+                         decoded.number, lane, c1_in_symbol[i], c1_in_erasure[i], wanted_symbol, !usable));
+      end
+      c1_beats++;
+    end
+  end
+
   // Frame starts in the output slot of the frame before, one a round, with an optional update near it
   task automatic frame(int slot_offset, int kind = -1, int update_offset = 0, bit is_boundary = 1'b0,
                        bit time_frame = 1'b0, int time_value = 0, bit is_lock = 1'b0, bit lock_to = 1'b0);
@@ -374,6 +443,25 @@ module circ_deinterleave_tb;
       lock_value = lock_to;
     end
     while (now <= start + REACH) @(negedge clk);
+  endtask
+
+  // Frame start at a given cycle, optionally with lanes 6 and 7 swapped so that it is not whole
+  task automatic frame_at(longint start, bit out_of_order);
+    kind_now = -1;
+    start_at = start;
+    next_out_of_order = out_of_order;
+    while (now <= start + REACH) @(negedge clk);
+  endtask
+
+  // Two frames 610 cycles apart. The first is decided at a round start and the second one's last
+  // symbol comes 10 cycles later, so the first frame's C1 word is read while the newest frame is
+  // the second. The next frame starts after that decision, so no slot finds two frames.
+  task automatic frame_pair(bit first_whole, bit second_whole);
+    longint decide_at;
+    decide_at = (rounds + 3) * ROUND_CYCLES;
+    frame_at(decide_at - 1100, !first_whole);
+    frame_at(decide_at - 490, !second_whole);
+    while (now <= decide_at + REACH) @(negedge clk);
   endtask
 
   // Plain frames until the frame about to start would latch the given index
@@ -457,6 +545,11 @@ module circ_deinterleave_tb;
       frame(2);
     end
 
+    // a whole frame with a newer one that is not, and the reverse
+    frame_pair(1'b1, 1'b0);
+    frame_pair(1'b0, 1'b1);
+    frame(3);
+
     // drain: the last frames leave in the next rounds
     kind_now = -1;
     repeat (3 * ROUND_CYCLES) @(negedge clk);
@@ -472,8 +565,14 @@ module circ_deinterleave_tb;
     end
     if (expected_tags.size() != 0) fail($sformatf("%0d frames never reached the host bus", expected_tags.size()));
     if (realign_pulses != model_realigns) fail($sformatf("%0d realigned pulses, the rules give %0d", realign_pulses, model_realigns));
+    if (sent_frames.size() != 0) fail($sformatf("%0d frames never reached the C1 decoder", sent_frames.size()));
+    if (window_hits[1] == 0) fail("no frame that is not whole completed before the C1 read of a whole one");
+    if (window_hits[0] == 0) fail("no whole frame completed before the C1 read of one that is not whole");
 
-    $display("circ_deinterleave_tb: %0d frames, %0d headers, %0d realignments", frames_started, headers, model_realigns);
+    $display("circ_deinterleave_tb: %0d frames, %0d headers, %0d realignments, %0d C1 words", frames_started, headers,
+             model_realigns, c1_words);
+    $display("C1 words read after a newer frame of the other kind completed: %0d whole, %0d not whole",
+             window_hits[1], window_hits[0]);
     for (int k = 0; k < KINDS; k++)
       $display("%s, updates at -3..3 cycles from a frame start: %0d %0d %0d %0d %0d %0d %0d", kind_name[k],
                near_start_hits[k][0], near_start_hits[k][1], near_start_hits[k][2], near_start_hits[k][3],
