@@ -1,15 +1,15 @@
 name,figure,value
 berneray,bench_frame_cycles,200
-berneray,cell_area_um2,666939
+berneray,cell_area_um2,698907
 berneray,core_area_um2,2.27319e+06
 berneray,die_area_um2,4.99076e+06
-berneray,excepted_endpoints,1108
+berneray,excepted_endpoints,1288
 berneray,exceptions,17
-berneray,hold_slack_ns,0.074157
+berneray,hold_slack_ns,0.074594
 berneray,max_delays_ns,30
 berneray,period_ns,10
-berneray,power_mw,44.9174
-berneray,setup_slack_ns,1.3276
-berneray,synth_cells,35651
-berneray,timed_endpoints,55578
-berneray,wire_length_um,1.74102e+06
+berneray,power_mw,45.8951
+berneray,setup_slack_ns,1.44196
+berneray,synth_cells,36427
+berneray,timed_endpoints,57124
+berneray,wire_length_um,1.83767e+06
