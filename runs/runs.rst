@@ -23,10 +23,17 @@ sign-off, record       4a0ca01   sign-off        1.328  0      0.074   -        
 release, make signoff  5999e18   sign-off        1.328  0      0.074   -         0    666,939 (cells)
 spares, release RTL    0abd2db   ECO             1.234  0      0.077   7 edges   0    685,542 (std cells)
 spares, release RTL    0abd2db   sign-off, part  1.428  0      0.037   -         -    -
+first synthesis, B     487c282   synthesis       -1.37  -      -       -         -    2,466,553 (cells)
+B, first XOR groups    1705e9d   ECO             1.241  0      0.088   6 edges   0    701,770 (std cells)
+B, first XOR groups    1705e9d   sign-off, part  1.407  0      0.060   -         -    -
+B, west-column XOR     4c63a3d   ECO             1.244  0      0.094   4 edges   0    698,907 (std cells)
+B, west-column XOR     4c63a3d   sign-off, part  1.442  0      0.075   -         0    698,907 (cells)
+B, sign-off, record    67be05f   sign-off        1.442  0      0.075   -         0    698,907 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
-signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst. A part run is ``signoff run --only`` with the timing,
-power and clock checks.
+signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst,
+first_synthesis_b.rst, rtl_freeze_b.rst, mutants_3.rst, signoff_6.rst. A part run is ``signoff run --only`` with some of the
+timing, layout and deck checks; B marks a Revision B run.
 ``signoff.csv`` holds the main figures of the last whole run, written by ``signoff run --record``. The DRC column of a
 sign-off row counts the deck's failing rules.
