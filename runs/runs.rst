@@ -27,7 +27,7 @@ first synthesis, B     487c282   synthesis       -1.37  -      -       -        
 B, first XOR groups    1705e9d   ECO             1.241  0      0.088   6 edges   0    701,770 (std cells)
 B, first XOR groups    1705e9d   sign-off, part  1.407  0      0.060   -         -    -
 B, west-column XOR     4c63a3d   ECO             1.244  0      0.094   4 edges   0    698,907 (std cells)
-B, west-column XOR     4c63a3d   sign-off, part  1.442  0      0.075   -         0    698,907 (cells)
+B, west-column XOR     4c63a3d   sign-off, part  1.442  0      0.075   -         -    698,907 (cells)
 B, sign-off, record    67be05f   sign-off        1.442  0      0.075   -         0    698,907 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
