@@ -273,3 +273,84 @@ of the chip's testbench passed in both simulators on the integrated design.
        held, mbist passing and the wrapper assertion silent. mbist unit
        bench: the same, seen to fail on a copy without the fix.
      - top-level run passes
+
+Revision B
+----------
+
+Revision B (the programmable ATIP check and the spare cells) was reviewed in
+the same way before its RTL and layout work. The ATIP check itself showed no
+fault: the parallel check equations are long division by the assumed
+generator with the first time bit first, so a serial register fed as the
+bits arrive gives the same remainder, and both settings decide at the
+frame's last cell. The faults were in the budgets and in the test
+structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 24 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The floorplan stage sized the core from each netlist at 52%. The
+       Revision B cells would have moved the core past 1,508 um and the die
+       to 2,238 um square (5,008,644 um\ :sup:`2`), over the die-area goal,
+       with the pad ring moved.
+     - high
+     - The outline is fixed at release 1.0's core (1,507.20 x
+       1,508.22 um) and 2,234 um die, and the starting utilization rises to
+       53.27% inside it. The floorplan stage stops above 55%.
+     - Sign-off's goals (``die_area_um2`` at 4,990,756 um\ :sup:`2`) on
+       the Revision B layout, and the CI floorplan check, which holds core
+       and die to the outline; its test plants a moved core and a full one.
+     - run passes
+   * - B2
+     - Spare scan flops with no clock and on no chain: placed timing stops
+       on unclocked endpoints, and the stitch puts every scan flop on a
+       chain, so the scan and floorplan checks fail them either way.
+     - high
+     - The 88 spare flops are ordinary scan flops on ``clk`` and the core
+       reset, with D tied low. The tree makes them leaves and the stitch
+       puts them on the chains.
+     - CI placed timing with no unclocked endpoint, the floorplan and scan
+       check, and the scan shift simulation on the final netlist with
+       chains of 1,402, 1,402, 1,402 and 1,403 flops.
+     - run passes
+   * - B3
+     - 20 to 25 groups on the logic area give a pitch of 247 to 276 um, so
+       cells lie up to 195 um from a group, against the planned 150 um.
+     - medium
+     - 44 groups, 8 by 4 at a pitch of 188.4 by 198.8 um over the band and
+       12 beside the SRAM rows, 896 spare cells.
+     - ``make own-spares`` measures every logic cell against its nearest
+       group and fails beyond 150 um. Its test sees it fail at 305 um with
+       every other group removed.
+     - run passes
+   * - B4
+     - The register and check logic was budgeted at 300 cells, and 93
+       flops with their gates come to about 560 cells and 10,000
+       um\ :sup:`2`.
+     - medium
+     - The budget is about 600 cells and 10,000 um\ :sup:`2`, and the
+       utilization step follows from it and the spares.
+     - The first Revision B synthesis record: 776 cells and 11,716
+       um\ :sup:`2` of new logic, so the budget in the specification is
+       corrected to the measured figures.
+     - record written
+   * - B5
+     - The new register bits fall under the existing 10 ns bound from
+       ``spi_sclk`` into the register file without a word: that
+       exception's count rises from 189 a mode, the excepted endpoints from
+       1,108, and sign-off's record check fails on the first run.
+     - low
+     - The existing bound and its crossing entry cover the new bits with
+       the same reason, and the counts and the record are brought to the
+       Revision B run.
+     - The counts in the constraints and the specification's exception
+       table (226 a mode, 1,288 excepted endpoints) equal sign-off's on the
+       Revision B layout, and the record check passes after a recorded run.
+     - counts equal (``runs/signoff_6.rst``); record compared in the release run
