@@ -353,4 +353,4 @@ structure.
      - The counts in the constraints and the specification's exception
        table (226 a mode, 1,288 excepted endpoints) equal sign-off's on the
        Revision B layout, and the record check passes after a recorded run.
-     - counts equal (``runs/signoff_6.rst``); record compared in the release run
+     - run passes (record check 16 of 16 in ``runs/release_1_1.rst``)

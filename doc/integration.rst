@@ -14,7 +14,9 @@ ring, and software can tell the two apart by ``REVISION`` (0x0D), which
 reads 0x02 on Revision B and 0 on release 1.0. The figures of the
 Revision B layout below come from the Revision B record run
 (``runs/signoff_6.rst``), a whole sign-off of the layout of commit
-4c63a3d with the project's own checks.
+4c63a3d with the project's own checks. The release run from a clean
+checkout of the release commit 71cabc1 (``runs/release_1_1.rst``) built the
+same netlist and layout byte for byte and gave the same figures.
 
 Supplies
 --------

@@ -10,8 +10,10 @@ ATIP check and leaves spare cells for a later fix in metal, in release
 behaves as in release 1.0, and with ``ATIP_CONTROL`` at its reset value the
 chip checks ATIP frames exactly as release 1.0 does. The RTL is the one
 frozen at commit 9eb4d7e (``runs/rtl_freeze_b.rst``), and the release commit is
-tagged ``release-1.1``. The figures below come from the Revision B record
-run (``runs/signoff_6.rst``) on the layout of commit 4c63a3d.
+tagged ``release-1.1`` (71cabc1). The figures below come from the Revision B
+record run (``runs/signoff_6.rst``) on the layout of commit 4c63a3d, and the
+release run from a clean checkout of the release commit
+(``runs/release_1_1.rst``) gave the same.
 
 The chip is **not signed off**. The one open item is the same as in
 release 1.0: the routing check counts the 48 signal port pins on the bond

@@ -29,11 +29,12 @@ B, first XOR groups    1705e9d   sign-off, part  1.407  0      0.060   -        
 B, west-column XOR     4c63a3d   ECO             1.244  0      0.094   4 edges   0    698,907 (std cells)
 B, west-column XOR     4c63a3d   sign-off, part  1.442  0      0.075   -         -    698,907 (cells)
 B, sign-off, record    67be05f   sign-off        1.442  0      0.075   -         0    698,907 (cells)
+release 1.1, signoff   71cabc1   sign-off        1.442  0      0.075   -         0    698,907 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
 signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst,
-first_synthesis_b.rst, rtl_freeze_b.rst, mutants_3.rst, signoff_6.rst. A part run is ``signoff run --only`` with some of the
+first_synthesis_b.rst, rtl_freeze_b.rst, mutants_3.rst, signoff_6.rst, release_1_1.rst. A part run is ``signoff run --only`` with some of the
 timing, layout and deck checks; B marks a Revision B run.
 ``signoff.csv`` holds the main figures of the last whole run, written by ``signoff run --record``. The DRC column of a
 sign-off row counts the deck's failing rules.
