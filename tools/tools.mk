@@ -88,3 +88,30 @@ printf '%s\n' \
   "report_json: 'report.json'" \
   "log_file: 'equivalence.log'" > $(1)/job.yaml
 endef
+
+# Writes the job that compares a unit cut out of the routed netlist (in/candidate.v) with its RTL
+# reference (in/reference.v) register by register, every register paired by name, with the inputs
+# named held low. $(call unit_paired_job,FOLDER,TOP,CLOCKS,HELD LOW)
+define unit_paired_job
+printf '%s\n' \
+  "input_paths: ['in/reference.v', 'in/candidate.v']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib']" \
+  "registers: paired" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(call unit_job_list,$(3))]" \
+  "constants: {$(subst @,$(unit_job_space),$(call unit_job_list,$(addsuffix :@0,$(4))))}" \
+  "threads: 6" \
+  "budget_wall_s: 600" \
+  "trace_vcd: 'difference.vcd'" \
+  "report_json: 'report.json'" \
+  "log_file: 'equivalence.log'" > $(1)/job.yaml
+endef
+
+# The checker's verdict line from its log: $(call equivalence_verdict,LOG)
+equivalence_verdict = grep -E "Verdict:" $(1)
+
+# Succeeds when the checker's log names a difference at the output: $(call equivalence_differs,LOG,OUTPUT)
+equivalence_differs = grep -qE "Found difference for PO: $(2)( |$$)" $(1)
