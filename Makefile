@@ -39,6 +39,7 @@ ci: model-test unit function flow check-floorplan test-floorplan equivalence ear
 ci-own: place
 	$(MAKE) own-fourstate own-scan own-mbist own-spares OWN_STAGE=place
 	$(MAKE) own-tests-early OWN_STAGE=place
+	$(MAKE) equivalence-crc equivalence-crc-fault CRC_NETLIST=$(BUILD)/place/berneray.v CRC_BUILD=build/equivalence_crc_placed
 
 # reference model tests
 .PHONY: model-test function
