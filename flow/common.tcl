@@ -124,6 +124,17 @@ proc read_constraints_after_tree {} {
     }
 }
 
+# Worst slacks of the scene under the crosstalk bound. Nets that a repair has changed since the
+# coupled extraction keep its parasitics or an estimate.
+proc report_coupled_scene {stage} {
+    set report [open $::env(FLOW_BUILD)/$stage/summary.txt a]
+    puts $report [format "%-12s %10.3f %12.3f %10.3f %12.3f  (crosstalk bound)" func_coupled \
+        [worst_slack -max -scene func_coupled] [total_negative_slack -max -scene func_coupled] \
+        [worst_slack -min -scene func_coupled] [total_negative_slack -min -scene func_coupled]]
+    close $report
+    puts [exec tail -1 $::env(FLOW_BUILD)/$stage/summary.txt]
+}
+
 proc report_stage {stage} {
     global scene_modes
     set folder $::env(FLOW_BUILD)/$stage

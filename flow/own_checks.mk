@@ -19,7 +19,8 @@ OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-tests
 
-own-checks: own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-layers own-antenna own-spares
+own-checks: own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-layers own-antenna own-spares \
+  own-crosstalk-delay equivalence-crc equivalence-crc-fault
 
 own-scan:
 	python3 scripts/signoff_scan.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
@@ -42,11 +43,14 @@ own-clocks:
 	python3 scripts/signoff_clocks.py --layout "$(LAYOUT)" --routed $(OWN_DATABASE) --floorplan $(OWN_FLOORPLAN) \
 	  --out $(OWN)/clocks
 
-# each check fails on its planted faults; the clock test needs a routed layout, the others run from placement on
+# each check fails on its planted faults; the clock and crosstalk delay tests need a routed layout, the others
+# run from placement on
 .PHONY: own-tests-early
 own-tests: own-tests-early
 	python3 tests/own/test_signoff_clocks.py --layout "$(LAYOUT)" --routed $(OWN_DATABASE) \
 	  --floorplan $(OWN_FLOORPLAN) --out $(OWN)/tests/clocks
+	python3 tests/own/test_crosstalk_delay.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) \
+	  --parasitics $(OWN_SIGNOFF)/parasitics --report $(OWN_SIGNOFF)/report.json --out $(OWN)/tests/crosstalk_delay
 
 own-tests-early:
 	python3 tests/own/test_signoff_scan.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
@@ -89,3 +93,9 @@ own-antenna:
 	  || { tail -20 $(OWN_ANTENNA)/klayout.log; echo "antenna: FAIL, KLayout stopped"; exit 1; }
 	python3 scripts/check_antenna.py --report $(OWN_ANTENNA)/antenna.lyrdb --top berneray \
 	  --deck $(OWN_ANTENNA)/strict_antenna.drc --log $(OWN_ANTENNA)/klayout.log
+
+# Setup and hold of every mode under the crosstalk bound, on sign-off's parasitics of the same layout
+.PHONY: own-crosstalk-delay
+own-crosstalk-delay:
+	python3 scripts/crosstalk_delay.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) \
+	  --parasitics $(OWN_SIGNOFF)/parasitics --report $(OWN_SIGNOFF)/report.json --out $(OWN)/crosstalk_delay

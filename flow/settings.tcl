@@ -151,6 +151,16 @@ set hold_margin 0.1
 # times are the largest, clear of the uncertainty that sign-off adds per corner.
 set eco_hold_margin 0.05
 
+# Crosstalk bound. Coupling capacitance counts twice on late edges and not at all on early ones, the
+# Miller factors of a neighbour with the victim's own slew switching the other way and the same way.
+# The capacitance of each corner is the nominal extraction scaled like sign-off's (1.12 slow, 0.88 fast).
+set crosstalk_late_factor 2.0
+set crosstalk_early_factor 0.0
+# The layout tool's own extraction puts about 1.7 times sign-off's share of the capacitance into
+# couplings, so the crosstalk round aims at no more than meeting hold under the bound.
+set crosstalk_hold_margin 0.0
+set capacitance_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
+
 # global route: capacity kept back on the crowded lower layers, which halves detailed routing on this kit
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp

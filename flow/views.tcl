@@ -21,9 +21,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/berneray_nominal.spef
 
 # The kit's extraction rules are nominal only. The max and min corners scale every capacitance by 1.12
-# and 0.88 through the SPEF's capacitance unit, which is the spread of the kit's other rule sets and
-# what sign-off's own extraction does; resistance stays nominal.
-set capacitance_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
+# and 0.88 (capacitance_scales) through the SPEF's capacitance unit, which is the spread of the kit's
+# other rule sets and what sign-off's own extraction does; resistance stays nominal.
 set file [open $views/berneray_nominal.spef]
 set nominal [read $file]
 close $file
