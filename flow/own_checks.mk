@@ -20,6 +20,7 @@ OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: own-checks own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-tests
 
 own-checks: own-scan own-mbist own-fourstate own-current own-tm2 own-clocks own-layers own-antenna own-spares \
+  own-crosstalk-noise \
   own-crosstalk-delay equivalence-crc equivalence-crc-fault
 
 own-scan:
@@ -65,6 +66,7 @@ own-tests-early:
 	python3 tests/own/test_check_antenna.py
 	python3 tests/own/test_check_spare_reach.py --def $(OWN_DEF)
 	python3 tests/own/test_check_spares.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) --floorplan $(OWN_FLOORPLAN)
+	python3 tests/own/test_crosstalk_noise.py --out $(OWN)/tests/crosstalk_noise
 
 # signal and clock wiring on Metal1 to Metal5 only, on the routed DEF
 OWN_DEF ?= build/flow/$(OWN_STAGE)/berneray.def
@@ -99,3 +101,13 @@ own-antenna:
 own-crosstalk-delay:
 	python3 scripts/crosstalk_delay.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) \
 	  --parasitics $(OWN_SIGNOFF)/parasitics --report $(OWN_SIGNOFF)/report.json --out $(OWN)/crosstalk_delay
+
+# Crosstalk glitch bound on every net from sign-off's SPEF of each corner, with the timer's slews and
+# thresholds from the kit's transistors; the worst nets over their threshold are run in ngspice.
+OWN_NOISE_BUILD ?= $(OWN)/crosstalk_noise/work
+OWN_NOISE_REFINE ?= 10
+.PHONY: own-crosstalk-noise
+own-crosstalk-noise:
+	python3 scripts/crosstalk_noise.py --parasitics $(OWN_SIGNOFF)/parasitics --layout "$(LAYOUT)" \
+	  --database $(OWN_DATABASE) --refine $(OWN_NOISE_REFINE) --threads 4 --build $(OWN_NOISE_BUILD) \
+	  --out $(OWN)/crosstalk_noise
