@@ -109,9 +109,23 @@ $(eval $(call layout_stage,groute,flow/groute.tcl,$(BUILD)/groute/berneray.odb,\
 $(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/route/berneray.odb,\
   $(BUILD)/groute/berneray.odb flow/route.tcl $(LATE_INPUTS)))
 
+# The routed nets with their couplings, one SPEF a corner, and the nets whose crosstalk glitch bound
+# reaches a receiver's threshold on them, with no SPICE refinement, for the ECO's noise round
+NOISE_SCRIPTS := scripts/crosstalk_noise.py scripts/crosstalk_spice.py flow/crosstalk_slews.tcl
+$(eval $(call hashed,coupling,$(BUILD)/route/berneray.odb flow/coupling.tcl $(NOISE_SCRIPTS) $(LATE_INPUTS)))
+$(BUILD)/coupling/victims.txt: $(BUILD)/hash/coupling
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT) flow/coupling.tcl > $(BUILD)/logs/coupling.log 2>&1 || { tail -20 $(BUILD)/logs/coupling.log; exit 1; }
+	python3 scripts/crosstalk_noise.py --parasitics $(BUILD)/coupling --layout "$(LAYOUT)" \
+	  --database $(BUILD)/route/berneray.odb --refine 0 --threads 4 --build $(BUILD)/coupling/work \
+	  --out $(BUILD)/coupling/noise --victims $@.new >> $(BUILD)/logs/coupling.log 2>&1 || \
+	  { tail -20 $(BUILD)/logs/coupling.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(BUILD)/logs/coupling.log
+
 # The ECO stage repairs the routed database in place of a new route; the final DEF is its output.
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/eco/berneray.odb,\
-  $(BUILD)/route/berneray.odb flow/eco.tcl $(LATE_INPUTS)))
+  $(BUILD)/route/berneray.odb $(BUILD)/coupling/victims.txt flow/eco.tcl $(LATE_INPUTS)))
 
 layout: eco
 
@@ -179,12 +193,12 @@ $(VIEWS)/berneray_$(1).sdc: $(BUILD)/hash/views_sdc_$(1)
 endef
 $(foreach mode,$(MODES),$(eval $(call view_sdc,$(mode))))
 
-# Sign-off of the routed chip: the views, sign-off's whole run, then the project's own checks. The own
-# checks run even after a failed sign-off so that both sets of results are seen, and either failing
-# fails the target. An open verdict, with every miss on the pending list, exits 0.
+# Sign-off of the routed chip: the views, sign-off's whole run, then the project's own checks and their
+# planted faults. The own checks run even after a failed sign-off so that both sets of results are seen,
+# and either failing fails the target. An open verdict, with every miss on the pending list, exits 0.
 .PHONY: signoff
 signoff: layout gds views
-	status=0; signoff run signoff/berneray.toml || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	status=0; signoff run signoff/berneray.toml || status=1; $(MAKE) -k own-checks own-tests || status=1; exit $$status
 
 # placed timing, one report for each mode
 TIMING_REPORTS := $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).txt)

@@ -9,26 +9,57 @@ read_constraints_after_tree
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage eco_before
 
-# The routed nets with their couplings, at the fast corner's capacitance, for the crosstalk round
-set eco_folder $::env(FLOW_BUILD)/eco
-set coupled_corner fast_1p32V_m40C
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_folder/coupled_nominal.spef
-set file [open $eco_folder/coupled_nominal.spef]
-set nominal [read $file]
-close $file
-if {![regexp -line {^\*C_UNIT 1 PF$} $nominal]} {
-    error "write_spef gave no capacitance unit of 1 PF, so the corners can't be scaled"
-}
-regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $capacitance_scales $coupled_corner] PF" text
-set file [open $eco_folder/coupled_$coupled_corner.spef w]
-puts -nonewline $file $text
-close $file
-unset nominal text
-file delete $eco_folder/coupled_nominal.spef
-
+file mkdir $::env(FLOW_BUILD)/eco
 remove_fillers
 global_route -start_incremental
+
+# Noise round: a strong buffer takes over each net whose crosstalk glitch, bounded on the router's own
+# extraction, reaches a receiver's threshold, so that the coupled run is held through a lower
+# resistance. The weak driver then drives only the buffer beside it.
+set coupling_folder $::env(FLOW_BUILD)/coupling
+set file [open $coupling_folder/victims.txt]
+set victims [split [string trim [read $file]] "\n"]
+close $file
+set buffered 0
+foreach line $victims {
+    set net [get_nets -quiet [lindex [split $line "\t"] 0]]
+    if {[llength $net] != 1} {
+        error "noise round: no net [lindex [split $line "\t"] 0] in the routed database"
+    }
+    insert_buffer -net $net -buffer_cell $noise_buffer_cell -buffer_name noise -net_name noise
+    incr buffered
+}
+puts "noise round: $buffered nets buffered with $noise_buffer_cell"
+
+# Last noise repairs, each on a net whose driver must still be the cell that was measured. A split
+# puts a second strong buffer at the middle of the net's loads, so that the long run to them is cut
+# in two, each held by its own buffer.
+foreach repair $noise_repairs {
+    lassign $repair name master change
+    set net [get_nets -quiet $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $net] != 1 || [llength $driver] != 1
+            || [get_property [get_property $driver instance] ref_name] ne $master} {
+        error "noise repair: $name is not driven by one $master"
+    }
+    if {$change eq "split"} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_inst [get_property $load instance]] getLocation] load_x load_y
+            set x [expr {$x + double($load_x) / $dbu / [llength $loads]}]
+            set y [expr {$y + double($load_y) / $dbu / [llength $loads]}]
+        }
+        insert_buffer -buffer_cell $noise_buffer_cell -load_pins $loads -location [list $x $y] \
+            -buffer_name noise_split -net_name noise_split
+    } else {
+        replace_cell [get_property $driver instance] $change
+    }
+    puts "noise repair: $name $change"
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -37,8 +68,8 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # layout tool stops on a sixth scene, so shift and the slow corner get none, and the scene follows the
 # extraction for timing, which would otherwise replace its parasitics. Nets that the repair above
 # changed keep their parasitics from before it.
-read_spef -name coupled_early -coupling_reduction_factor $crosstalk_early_factor $eco_folder/coupled_$coupled_corner.spef
-read_spef -name coupled_late -coupling_reduction_factor $crosstalk_late_factor $eco_folder/coupled_$coupled_corner.spef
+read_spef -name coupled_early -coupling_reduction_factor $crosstalk_early_factor $coupling_folder/fast_1p32V_m40C.spef
+read_spef -name coupled_late -coupling_reduction_factor $crosstalk_late_factor $coupling_folder/fast_1p32V_m40C.spef
 define_scene func_coupled -mode func -liberty $fast_libs -spef_min coupled_early -spef_max coupled_late
 report_coupled_scene eco_before
 repair_timing -hold -hold_margin $crosstalk_hold_margin

@@ -159,6 +159,16 @@ set crosstalk_early_factor 0.0
 # The layout tool's own extraction puts about 1.7 times sign-off's share of the capacitance into
 # couplings, so the crosstalk round aims at no more than meeting hold under the bound.
 set crosstalk_hold_margin 0.0
+# The buffer that takes over a net whose glitch bound reaches a receiver's threshold. Its holding
+# resistance is about a quarter of the one-unit gates that drove the nets found.
+set noise_buffer_cell sg13g2_buf_4
+# Last noise repairs, from the noise check with SPICE refinement on sign-off's parasitics of the
+# layout that the noise round gave (runs/crosstalk_1.rst). Each names a net, the cell that must drive
+# it, and the driver's new cell, or split for a second buffer in the middle of the net's loads.
+set noise_repairs {
+    {_29296_ sg13g2_nor2b_1 sg13g2_nor2b_2}
+    {net2355 sg13g2_buf_4 split}
+}
 set capacitance_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
 
 # global route: capacity kept back on the crowded lower layers, which halves detailed routing on this kit
