@@ -8,15 +8,15 @@ and the tester's host exchange data with it. These notes cover what the
 board and the test floor must provide. Ports, pad order, bus and register
 details are in the Berneray-CIRC interface.
 
-Release 1.1 is Revision B of the chip. It adds a programmable ATIP check
-and spare cells for a later fix in metal, in release 1.0's outline and pad
-ring, and software can tell the two apart by ``REVISION`` (0x0D), which
-reads 0x02 on Revision B and 0 on release 1.0. The figures of the
-Revision B layout below come from the Revision B record run
-(``runs/signoff_6.rst``), a whole sign-off of the layout of commit
-4c63a3d with the project's own checks. The release run from a clean
-checkout of the release commit 71cabc1 (``runs/release_1_1.rst``) built the
-same netlist and layout byte for byte and gave the same figures.
+Release 1.2 is Revision B of the chip, as release 1.1 was. Revision B adds
+a programmable ATIP check and spare cells for a later fix in metal, in
+release 1.0's outline and pad ring, and software can tell it from release
+1.0 by ``REVISION`` (0x0D), which reads 0x02 on Revision B and 0 on release
+1.0. Release 1.2 keeps the Revision B RTL and adds the crosstalk repairs of
+the ECO (Crosstalk below). The figures of the layout below come from the
+release 1.2 release run (``runs/release_1_2.rst``), ``make signoff`` from a
+clean checkout of the release commit 8069da3. Where a figure is that of
+release 1.1's layout (``runs/release_1_1.rst``), the text says so.
 
 Supplies
 --------
@@ -422,13 +422,14 @@ Hand-off views
 
 ``make views`` builds every hand-off file from the routed layout into
 ``build/views/``, and each file is also a make target of its own. For
-release 1.1 every file below is built by the release run from a clean
-checkout of the release commit (tag ``release-1.1``), on the Revision B
-layout of commit 4c63a3d. The figures of the views given here come from
-views built on that layout for the Revision B record run
-(``runs/signoff_6.rst``). The layout is still open on one item of
-sign-off, given under Not signed off yet. Release 1.0's views were built
-by its release run (``runs/release_1.rst``) at commit 5999e18.
+release 1.2 every file below is built by the release run from a clean
+checkout of the release commit (tag ``release-1.2``). The figures of the
+views given here come from views of release 1.1's layout (its record run,
+``runs/signoff_6.rst``), and the views of release 1.2 differ from them by
+the ECO's 310 new cells. The layout is still open on one item of
+sign-off, given under Not signed off yet. Release 1.1's views were built
+by its release run (``runs/release_1_1.rst``) at commit 71cabc1, and
+release 1.0's by its release run (``runs/release_1.rst``) at 5999e18.
 
 .. list-table::
    :header-rows: 1
@@ -442,46 +443,46 @@ by its release run (``runs/release_1.rst``) at commit 5999e18.
    * - GDS of the chip with seal ring, fill, pads and SRAMs
      - ``views``
      - ``views/berneray.gds``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - Abstract LEF
      - ``views``
      - ``views/berneray.lef``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - Liberty, func mode, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.lib``,
        ``views/berneray_typ_1p20V_25C.lib``,
        ``views/berneray_fast_1p32V_m40C.lib``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - Liberty, shift mode, one per corner
      - ``views``
      - ``views/berneray_shift_slow_1p08V_125C.lib``,
        ``views/berneray_shift_typ_1p20V_25C.lib``,
        ``views/berneray_shift_fast_1p32V_m40C.lib``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - Final netlist
      - ``views``
      - ``views/berneray.v`` (without the ring's corners and fillers),
        ``views/berneray_full.v`` (every cell)
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - SPEF, one per corner
      - ``views``
      - ``views/berneray_slow_1p08V_125C.spef``,
        ``views/berneray_typ_1p20V_25C.spef``,
        ``views/berneray_fast_1p32V_m40C.spef``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
    * - SDC, one per mode
      - ``views``
      - ``views/berneray_func.sdc``, ``views/berneray_shift.sdc``,
        ``views/berneray_mbist.sdc``
-     - tag ``release-1.1``
-     - ``runs/release_1_1.rst``
+     - tag ``release-1.2``
+     - ``runs/release_1_2.rst``
 
 The GDS carries the project's Activ, GatPoly and metal fill and the PDK's
 metal fill. The LEF is an abstract of 2,234 um by 2,234 um, class BLOCK,
@@ -861,35 +862,53 @@ The metal-only ECO stage, which would make such a change and show that
 the base layers are unchanged, is not built yet, and no fix has been tried
 with the spares.
 
+Crosstalk
+---------
+
+Sign-off's timing reads the extracted coupling capacitance as capacitance to
+ground. We bound its effect with two checks of our own, both on sign-off's
+parasitics of the final layout, and the record is ``runs/crosstalk_1.rst``.
+
+The delay bound times every mode with each coupling doubled on late edges
+and dropped on early ones, which is what a neighbour of the same slew does
+when it switches the other way or the same way. Setup keeps 1.207 ns at the
+slow corner and hold 0.069 ns at the fast one, against sign-off's 1.442 and
+0.082 ns. Hold at the SRAMs' data and BIST inputs loses the most, about
+20 ps, and the ECO pads every hold end that the bound would make fail. A
+neighbour that is faster than its victim can push further than the bound.
+A linear estimate for that case puts two SRAM BIST address inputs of
+deinterleaver 1 44 ps under zero, which was not refined.
+
+The noise bound compares the glitch at every receiver with the receiver's
+DC threshold from the kit's transistors, at each corner, and simulates the
+worst nets in ngspice. After the ECO's noise round no net is over its
+threshold at any corner, the worst at 97% of it. Clock nets reach at most
+37% of their thresholds, and resets and ``scan_en`` stay under theirs. The
+ECO puts a four-unit buffer behind the driver of 213 nets that the bound
+flagged on the router's own extraction, which adds their area and a little
+delay to those paths. Noise that passes through a gate, pulse-width
+rejection, inductive coupling and the pad ring were not analyzed.
+
 Not signed off yet
 ------------------
 
 The Revision B RTL is frozen at commit 9eb4d7e (``runs/rtl_freeze_b.rst``), and release
-1.0's was frozen at 0ee8d7f. Sign-off's checks were run on the routed
-Revision B layout in parts, on the same routed DEF: the timing checks, the
-layout checks, and DRC and LVS. Every check that they ran passed, apart
-from the routing item below and the goals check. Among them were slack in every mode and corner (1.442 ns
-of setup slack at the slow corner, 0.0746 ns of hold slack at the fast
-corner), equivalence with the synthesized netlist, power (45.90 mW at the
-peak workload), static drop (0.236% on VSS at the peak workload), and DRC
-with density (863 rules with the kit's extra rules, no
-marker) and LVS. The project's own checks passed on the same layout: scan
-shift, MBIST and four-state simulations, TopMetal2 spacing, clocks and
-starting utilization (53.27%), signal layers, current density at 1.25
-times the peak workload's power, the stricter antenna deck (no marker) and
-spare reach.
+1.0's was frozen at 0ee8d7f. The release 1.2 release run (``runs/release_1_2.rst``) ran the
+whole sign-off on the final layout, and every check passed apart from the routing item below.
+Among them were slack in every mode and corner (1.442 ns of setup slack at the slow corner,
+0.0820 ns of hold slack at the fast corner), equivalence with the synthesized netlist, power
+(45.91 mW at the peak workload), static drop (0.236% on VSS at the peak workload), DRC with
+density (863 rules with the kit's extra rules, no marker), LVS, the testbench, coverage,
+mutants, gate-level runs, the planted faults and the record. The project's own checks passed
+on the same layout: scan shift, MBIST and four-state simulations, TopMetal2 spacing, clocks
+and starting utilization, signal layers, current density at 1.25 times the peak workload's
+power, the stricter antenna deck, spare reach, the crosstalk delay and noise bounds and the
+proof of channel 2's ``crc_good``.
 
-Those runs left out the function checks (testbench, coverage, mutants,
-gate-level runs and planted faults) and the record check. The goals check
-met the die-area goal but gave an error on the throughput goal, which it
-could not judge there, because the throughput comes from the testbench's
-run. The Revision B record run (``runs/signoff_6.rst``)
-is the whole sign-off of this layout.
-
-Equivalence with the RTL passed, but one of its 17,332 compare points is
-not proved. The ``crc_good`` register of channel 2's ATIP framer rests on
-64 random runs of 20,000 cycles, which found no difference, and every
-other register, output and macro input is proved.
+Sign-off's rtl check proves 17,331 of its 17,332 compare points and leaves channel 2's
+``crc_good`` to 64 random runs of 20,000 cycles, which found no difference. The project
+proves that register equal to the RTL on channel 2's framer, cut out of the routed netlist
+(``runs/equivalence_crc_1.rst``).
 
 One item stays open. The routing check's layer bar counts the chip's 48
 signal port pins, which the layout draws on the TopMetal2 of their bond
@@ -981,16 +1000,16 @@ The other open items are these, and the README's known weaknesses say more.
 * The tag rule at 1x and ATIP updates at every cycle of the tag latch and
   header copy are tested only in unit testbenches, and the chip's
   testbench reaches three cycles of that window.
-* Crosstalk delay and noise are not analyzed. Sign-off's timing reads the
-  extracted coupling capacitance as capacitance to ground, and no tool of
-  the flow computes a crosstalk delay or a noise glitch. The layout tool's
-  noise repairs are off, because no limit of the design asks for them and
-  on a large top they added about 17,000 buffers and overflowed the global
-  route. The setup and hold slack figures therefore hold no margin for
-  crosstalk beyond the 5% derate.
+* The crosstalk bounds (Crosstalk above) take every neighbour at the
+  victim's own slew for delay and count no timing windows. A faster
+  neighbour could take two SRAM BIST address inputs under zero hold by an
+  estimated 44 ps, which was not refined. The noise bound leaves out noise
+  that passes through a gate, and its worst net is at 97% of its threshold.
 * The spare cells have not been used by a metal-only ECO, and the stage
   for one is not built.
-* One compare point of the Revision B netlist against the RTL, channel 2's
-  ``crc_good``, rests on random simulation instead of a proof.
+* Sign-off's own rtl check still leaves channel 2's ``crc_good`` to random
+  runs. The project proves it on the framer cut out of the routed netlist
+  (``runs/equivalence_crc_1.rst``), with the registers that feed the framer
+  taken as free inputs.
 * The open sign-off item above, the routing check's count of the pads'
   own pins.

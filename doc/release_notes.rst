@@ -1,6 +1,73 @@
 Berneray-CIRC release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is Revision B of Berneray-CIRC, as in release 1.1, with the
+crosstalk on its layout analyzed and repaired. The RTL, the registers, the
+pads and the outline are those of release 1.1, and the chip behaves the
+same. The release commit is tagged ``release-1.2`` (8069da3), and the
+figures below come from its release run from a clean checkout
+(``runs/release_1_2.rst``).
+
+The chip is **not signed off**. The one open item is the same as in
+release 1.1: the routing check counts the 48 signal port pins on the bond
+pads' TopMetal2 as nets above the signal layers, and the project's own
+layer check stands in.
+
+Results
+~~~~~~~
+
+=========================================  ==============================
+check                                      result
+=========================================  ==============================
+setup slack, worst mode (slow, 5% OCV)     +1.442 ns
+hold slack, worst mode (fast)              +0.0820 ns
+crosstalk delay bound, setup / hold        +1.207 / +0.0685 ns
+crosstalk noise bound                      no net over its threshold,
+                                           worst at 97% in ngspice
+power at the peak workload (typical)       45.91 mW
+static drop at the peak workload           0.236% (VSS)
+current density at 1.25 times peak         11.6% of the LEF limit at worst
+DRC (863 rules), LVS                       clean, no waiver
+stricter antenna deck                      no marker
+equivalence with the synthesized netlist   proved
+equivalence with the RTL                   17,331 of 17,332 points proved
+                                           by sign-off, channel 2's
+                                           ``crc_good`` by the project
+scan shift, four chains                    1,402 to 1,403 flops, pass
+MBIST on the final netlist                 pass, both planted stuck bits found
+spare reach                                145.1 um at worst (150 allowed)
+standard cells after the ECO               43,195 (42,885 in release 1.1)
+=========================================  ==============================
+
+All twelve testbench runs passed on the RTL and on the synthesized and
+final netlists, coverage is 98.3% of lines and 97.6% of branches, and
+sign-off's mutants are caught 29 of 30 and 15 of 20 in control logic, as
+in release 1.1.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO pads every hold end that the crosstalk delay bound would make
+  fail. On release 1.1 one SRAM data input was 15 ps short under it.
+- 213 nets that a neighbour could pull past a receiver's threshold get a
+  four-unit buffer behind their driver, one driver is upsized and one long
+  net gets a second buffer at its loads.
+- Channel 2's ``crc_good`` is proved equal to the RTL on its framer, where
+  release 1.1 rested it on random runs.
+
+Known risks
+~~~~~~~~~~~
+
+The crosstalk bounds count no timing windows and take each neighbour at
+its victim's slew for delay. A much faster neighbour could take two SRAM
+BIST address inputs an estimated 44 ps under zero hold, which was not
+refined. The other risks of release 1.1 stand: a different bit order,
+frame length or field layout of the ATIP frame needs new logic, and the
+spare cells have not been used.
+
 Release 1.1
 -----------
 
