@@ -148,10 +148,11 @@ threshold           the DC transfer of each receiving pin's first stage in ngspi
 ==================  ====================================================================================
 
 The glitch at a receiver is compared with that receiver's threshold at the same corner. Nets still
-over after the bounds are simulated in ngspice, worst first and up to five a corner: the victim's
-extracted network, its driver's output stage in its weakest holding state, the receivers' pin
-capacitances, and every aggressor as an ideal ramp behind its couplings, aligned at their starts,
-middles and ends. A net beyond the fifth stays failed.
+over after the bounds are simulated in ngspice, worst first and up to ten a corner (five in the
+release 1.1 run below): the victim's extracted network, its driver's output stage in its weakest
+holding state, the receivers' pin capacitances, and every aggressor as an ideal ramp behind its
+couplings, aligned at their starts, middles and ends. A net beyond the last one simulated stays
+failed.
 
 On the release 1.1 layout (41,488 nets a corner):
 
@@ -167,7 +168,7 @@ fast    27                      4                 23      ``_10977_``, 0.409 V i
 Most failing nets are driven by one-unit gates (nand2_1, o21ai_1, a22oi_1, nor4_1) with 10 to 50 fF
 of coupling against less to ground, and feed a nor4 or nand4 input, whose stacked first stage has the
 lowest threshold. The clock nets (1,019) reach at most 0.37 of their threshold. The resets (1,006 nets)
-and ``scan_en`` (1,034) stay under it, but by 0.5% and 1.1% at worst, because ``RESET_B``'s threshold
+and ``scan_en`` (1,034) stay under it, but by 0.2% and 0.3% at worst, because ``RESET_B``'s threshold
 comes from the isolated-stage sweep. ``test_mode`` (5 nets) reaches 0.90. Of the 65 SRAM control nets,
 the ``bist_enable`` nets of deinterleaver 0 and 2, SRAM A, were over at fast (1.05 and 1.04).
 
@@ -213,7 +214,11 @@ fast    5                       5                 0       ``_29268_``, 0.522 V a
 
 The worst net, ``_29268_`` (an a22oi_1 into a nand4 input), reaches 97% of its threshold at fast.
 No clock, reset, ``scan_en``, ``test_mode`` or SRAM control net is over its threshold at any corner,
-and the two ``bist_enable`` nets that were over on release 1.1 are among the buffered ones.
+and the two ``bist_enable`` nets that were over on release 1.1 are among the buffered ones. The worst
+bounds of each class, over the three corners, are 0.37 of the threshold for the clock nets (1,019),
+0.998 for the resets (1,010), 0.997 for ``scan_en`` (1,035), 0.91 for ``test_mode`` (5) and 0.986 for
+the SRAM control nets (65), all before SPICE. The resets and ``scan_en`` keep so little because of
+``RESET_B``'s isolated-stage threshold, which is the most pessimistic figure of the table.
 
 Layout before and after
 -----------------------
@@ -239,8 +244,8 @@ excepted endpoints                          1,288                   1,288
 The worse figures all come from the 310 new cells (96 hold buffers of the crosstalk round and 214
 noise buffers): 3,886 um2 of area, 0.01 mW and 4.7 mm (0.26%) of wire, mostly the stubs from each
 weak driver to its buffer. Setup did not move by 0.1 ps in any mode, so none of the new cells lies
-on the worst setup paths. No target or margin of release 1.1 got
-worse, and no path was excepted for crosstalk.
+on the worst setup paths. No timing margin of release 1.1 shrank, and no path was excepted for
+crosstalk.
 
 Planted faults
 --------------
