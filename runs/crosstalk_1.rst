@@ -168,8 +168,8 @@ fast    27                      4                 23      ``_10977_``, 0.409 V i
 Most failing nets are driven by one-unit gates (nand2_1, o21ai_1, a22oi_1, nor4_1) with 10 to 50 fF
 of coupling against less to ground, and feed a nor4 or nand4 input, whose stacked first stage has the
 lowest threshold. The clock nets (1,019) reach at most 0.37 of their threshold. The resets (1,006 nets)
-and ``scan_en`` (1,034) stay under it, but by 0.2% and 0.3% at worst, because ``RESET_B``'s threshold
-comes from the isolated-stage sweep. ``test_mode`` (5 nets) reaches 0.90. Of the 65 SRAM control nets,
+and ``scan_en`` (1,034) stay under it, but by 0.2% and 0.3% at worst, the resets because
+``RESET_B``'s threshold comes from the isolated-stage sweep. ``test_mode`` (5 nets) reaches 0.90. Of the 65 SRAM control nets,
 the ``bist_enable`` nets of deinterleaver 0 and 2, SRAM A, were over at fast (1.05 and 1.04).
 
 The fix
@@ -217,8 +217,9 @@ No clock, reset, ``scan_en``, ``test_mode`` or SRAM control net is over its thre
 and the two ``bist_enable`` nets that were over on release 1.1 are among the buffered ones. The worst
 bounds of each class, over the three corners, are 0.37 of the threshold for the clock nets (1,019),
 0.998 for the resets (1,010), 0.997 for ``scan_en`` (1,035), 0.91 for ``test_mode`` (5) and 0.986 for
-the SRAM control nets (65), all before SPICE. The resets and ``scan_en`` keep so little because of
-``RESET_B``'s isolated-stage threshold, which is the most pessimistic figure of the table.
+the SRAM control nets (65), all before SPICE and none simulated, because none was over. The resets
+keep so little because of ``RESET_B``'s isolated-stage threshold. The ``scan_en`` net nearest its
+threshold feeds a spare flop's ``SCE`` pin and a buffer of the tree.
 
 Layout before and after
 -----------------------
