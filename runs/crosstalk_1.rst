@@ -218,8 +218,8 @@ and the two ``bist_enable`` nets that were over on release 1.1 are among the buf
 bounds of each class, over the three corners, are 0.37 of the threshold for the clock nets (1,019),
 0.998 for the resets (1,010), 0.997 for ``scan_en`` (1,035), 0.91 for ``test_mode`` (5) and 0.986 for
 the SRAM control nets (65), all before SPICE and none simulated, because none was over. The resets
-keep so little because of ``RESET_B``'s isolated-stage threshold. The ``scan_en`` net nearest its
-threshold feeds a spare flop's ``SCE`` pin and a buffer of the tree.
+keep so little because of ``RESET_B``'s isolated-stage threshold. The two ``scan_en`` nets nearest
+their thresholds feed a spare flop's ``SCE`` pin and a buffer of the tree.
 
 Layout before and after
 -----------------------
