@@ -124,3 +124,40 @@ name = "deinterleave_whole_load"
 patch = "tests/faults/deinterleave_whole_load.patch"
 command = "make unit-circ_deinterleave"
 says = "the frame masks give"
+
+# Survivors of a second draw (seed 2) on Revision C's copy, in release 1.2's logic, answered the same way
+[[fault]]
+name = "atip_second_wrap"
+patch = "tests/faults/atip_second_wrap.patch"
+command = "make unit-wobble_atip"
+says = "is not a BCD disc time"
+
+[[fault]]
+name = "atip_miss_count"
+patch = "tests/faults/atip_miss_count.patch"
+command = "make unit-wobble_atip"
+says = "ATIP lock losses over the missing syncs"
+
+[[fault]]
+name = "wobble_level_hold"
+patch = "tests/faults/wobble_level_hold.patch"
+command = "make unit-wobble_atip"
+says = "wobble that chatters at its crossings"
+
+[[fault]]
+name = "deinterleave_previous_whole_load"
+patch = "tests/faults/deinterleave_previous_whole_load.patch"
+command = "make unit-circ_deinterleave"
+says = "the frame masks give"
+
+[[fault]]
+name = "atip_shadow_not_reset"
+patch = "tests/faults/atip_shadow_not_reset.patch"
+command = "make unit-spi_regs"
+says = "after rst_n, copied before it"
+
+[[fault]]
+name = "spi_reset_test_mode"
+patch = "tests/faults/spi_reset_test_mode.patch"
+command = "make unit-clock_reset"
+says = "test mode resets not rst_n"

@@ -384,6 +384,7 @@ module circ_deinterleave_tb;
   int          c1_words = 0;
   int          c1_beats = 0;
   int          window_hits [2] = '{0, 0};
+  int          previous_window_hits [2] = '{0, 0};
 
   always @(negedge clk) begin
     if (running && c1_in_valid) begin
@@ -407,6 +408,12 @@ module circ_deinterleave_tb;
             sent_frames[0].last_symbol_at >= now - longint'(round_cycle) &&
             sent_frames[0].last_symbol_at < now - longint'(round_cycle) + C1_READ_START)
           window_hits[decoded.whole]++;
+
+        // the same, with the frame before of the other kind than the decided frame
+        if (sent_frames.size() != 0 && previous_received && previous.whole != decoded.whole &&
+            sent_frames[0].last_symbol_at >= now - longint'(round_cycle) &&
+            sent_frames[0].last_symbol_at < now - longint'(round_cycle) + C1_READ_START)
+          previous_window_hits[previous.whole]++;
       end
 
       for (int i = 0; i < S; i++) begin
@@ -548,6 +555,10 @@ module circ_deinterleave_tb;
     // a whole frame with a newer one that is not, and the reverse
     frame_pair(1'b1, 1'b0);
     frame_pair(1'b0, 1'b1);
+
+    // the same, where the decided frame and the frame before differ
+    frame_pair(1'b0, 1'b0);
+    frame_pair(1'b1, 1'b1);
     frame(3);
 
     // drain: the last frames leave in the next rounds
@@ -568,11 +579,17 @@ module circ_deinterleave_tb;
     if (sent_frames.size() != 0) fail($sformatf("%0d frames never reached the C1 decoder", sent_frames.size()));
     if (window_hits[1] == 0) fail("no frame that is not whole completed before the C1 read of a whole one");
     if (window_hits[0] == 0) fail("no whole frame completed before the C1 read of one that is not whole");
+    if (previous_window_hits[1] == 0)
+      fail("no frame completed before the C1 read of one that is not whole and follows a whole one");
+    if (previous_window_hits[0] == 0)
+      fail("no frame completed before the C1 read of a whole one that follows one that is not whole");
 
     $display("circ_deinterleave_tb: %0d frames, %0d headers, %0d realignments, %0d C1 words", frames_started, headers,
              model_realigns, c1_words);
     $display("C1 words read after a newer frame of the other kind completed: %0d whole, %0d not whole",
              window_hits[1], window_hits[0]);
+    $display("the same, with the frame before of the other kind: %0d after a whole one, %0d after one that is not whole",
+             previous_window_hits[1], previous_window_hits[0]);
     for (int k = 0; k < KINDS; k++)
       $display("%s, updates at -3..3 cycles from a frame start: %0d %0d %0d %0d %0d %0d %0d", kind_name[k],
                near_start_hits[k][0], near_start_hits[k][1], near_start_hits[k][2], near_start_hits[k][3],

@@ -649,6 +649,26 @@ module spi_regs_tb;
     checks++;
     if (irq !== 1'b0) fail("irq not cleared after mbist done");
 
+    // Shadows cleared by rst_n
+    // Every channel's ATIP shadow and channel 2's C1 shadow hold a nonzero copy when rst_n falls.
+    // The time inputs drop to 00:00:00 with the reset, as the wobble units' do.
+    for (int n = 0; n < 4; n++) begin
+      atip_time[n] = {8'h20 + 8'(n), 8'h31 + 8'(n), 8'h42 + 8'(n)};
+      check_read(7'(8'h12 + 8'h10 * n), 8'h20 + 8'(n), "ATIP minute before rst_n");
+    end
+    check_read(7'h36, 8'hFF, "C1 count low before rst_n");
+    rst_n = 1'b0;
+    atip_time = '0;
+    #(RESET_LOW_MIN);
+    rst_n = 1'b1;
+    #(RESET_LEAD);
+    model_reset();
+    for (int n = 0; n < 4; n++) begin
+      check_read(7'(8'h13 + 8'h10 * n), 8'h00, "ATIP second after rst_n, copied before it");
+      check_read(7'(8'h14 + 8'h10 * n), 8'h00, "ATIP frame after rst_n, copied before it");
+    end
+    check_read(7'h37, 8'h00, "C1 count high after rst_n, copied before it");
+
     // ATIP registers: reset values at the ports and in reads, REVISION read-only
     chip_reset(RESET_LOW_MIN);
     model_reset();

@@ -1,15 +1,20 @@
-// Unit testbench for wobble_atip: FM wobble with biphase ATIP frames, CRC error, 97/99 syncs, index jump, speed change
+// Unit testbench for wobble_atip: FM wobble with biphase ATIP frames, CRC error, 97/99 syncs, index jump, speed change,
+// missing ATIP syncs and a wobble that chatters at its crossings
 `timescale 1ns / 1ps
 
 module wobble_atip_tb;
 
-  localparam int  ATIP_FRAMES   = 30;
+  localparam int  ATIP_FRAMES   = 41;
   localparam int  CRC_BAD_FRAME = 6;
   localparam int  LONG_FRAME    = 9;
   localparam int  SHORT_FRAME   = 12;
   localparam int  JUMP_FRAME    = 15;
   localparam int  SPEED_FRAME   = 20;
   localparam int  RESET_FRAME   = 24;
+  localparam int  MISS_FROM     = 28;
+  localparam int  LOSS_FRAME    = 37;
+  localparam int  CHATTER_FRAMES = 8;
+  localparam int  CHATTER_SAMPLES = 8;
   localparam int  FIRST_SPEED   = 16;
   localparam int  SECOND_SPEED  = 10;
   localparam real DEVIATION     = 0.045;
@@ -94,6 +99,11 @@ module wobble_atip_tb;
     return register;
   endfunction
 
+  // ATIP frames sent without their sync: two in a row, two more after one sync, then three
+  function automatic bit sync_missing(int number);
+    return number inside {28, 29, 31, 32, 35, 36, LOSS_FRAME};
+  endfunction
+
   // channel levels of the ATIP frames
   bit  levels [$];
   bit  last_level = 1'b0;
@@ -109,8 +119,18 @@ module wobble_atip_tb;
     if (number == CRC_BAD_FRAME) check[5] = !check[5];
     payload = {data, check};
     sync_cells = last_level ? 8'b00010111 : 8'b11101000;
-    for (int i = 7; i >= 0; i--) levels.push_back(sync_cells[i]);
-    last_level = sync_cells[0];
+    if (sync_missing(number)) begin
+      // four biphase bits in place of the sync, which no run of three equal cells can match
+      for (int i = 3; i >= 0; i--) begin
+        last_level = !last_level;
+        levels.push_back(last_level);
+        if (i % 2 == 1) last_level = !last_level;
+        levels.push_back(last_level);
+      end
+    end else begin
+      for (int i = 7; i >= 0; i--) levels.push_back(sync_cells[i]);
+      last_level = sync_cells[0];
+    end
     for (int i = 37; i >= 0; i--) begin
       last_level = !last_level;
       levels.push_back(last_level);
@@ -129,6 +149,10 @@ module wobble_atip_tb;
   bit  cell_level = 1'b0;
   int  atip_frame_now = 0;
   bit  running = 1'b0;
+  bit  chatter = 1'b0;
+  bit  clean_level = 1'b0;
+  bit  chatter_target = 1'b0;
+  int  chatter_left = 0;
 
   function automatic real wobble_hz();
     return 22050.0 * disc_speed;
@@ -144,7 +168,21 @@ module wobble_atip_tb;
       wobble_phase = wobble_phase + wobble_hz() * (1.0 + (cell_level ? DEVIATION : -DEVIATION)) * step;
       if (wobble_phase >= 1.0) wobble_phase = wobble_phase - 1.0;
       jitter = 0.01 * (real'($urandom_range(1000)) / 1000.0 - 0.5);
-      wobble <= (wobble_phase + jitter < 0.5) || (wobble_phase + jitter >= 1.0);
+      clean_level = (wobble_phase + jitter < 0.5) || (wobble_phase + jitter >= 1.0);
+
+      // Chatter: after each crossing the pin toggles for CHATTER_SAMPLES clk_io samples, each pulse one
+      // sample (two clk samples) long, so the filter must take only the level that follows.
+      if (chatter && chatter_left == 0 && clean_level != chatter_target) begin
+        chatter_target = clean_level;
+        chatter_left = CHATTER_SAMPLES;
+      end
+      if (chatter && chatter_left > 0) begin
+        wobble <= (chatter_left % 2 == 1) ? !chatter_target : chatter_target;
+        chatter_left--;
+      end else begin
+        wobble <= clean_level;
+        chatter_target = clean_level;
+      end
       cell_elapsed = cell_elapsed + step;
       if (cell_elapsed >= cell_seconds) begin
         cell_elapsed = cell_elapsed - cell_seconds;
@@ -195,7 +233,7 @@ module wobble_atip_tb;
   bit  reset_done = 1'b0;
   time reset_at = 0;
   time relocked_at = 0;
-  int  starts_in_frame [ATIP_FRAMES + 1];
+  int  starts_in_frame [ATIP_FRAMES + CHATTER_FRAMES + 1];
   int  unlocked_after_change = 0;
   bit  realign_since = 1'b0;
   bit  ever_valid = 1'b0;
@@ -232,6 +270,8 @@ module wobble_atip_tb;
         if (frame_starts > 1 && atip_time != last_time) fail($sformatf("atip_time %06h, last tag time %06h", atip_time, last_time));
         last_time = tag_time;
         if (tag_index > 7'd97) fail($sformatf("index %0d", tag_index));
+        if (tag_valid && tag_time !== time_of(frames_of(tag_time)))
+          fail($sformatf("tag time %06h is not a BCD disc time", tag_time));
         if (tag_valid) begin
           if (!ever_valid) valid_from = $time;
           ever_valid = 1'b1;
@@ -253,6 +293,29 @@ module wobble_atip_tb;
         realign_since = 1'b0;
       end
     end
+  end
+
+  // ATIP lock from the frame of the first missing sync to the end of the main run
+  int  lock_losses = 0;
+  int  loss_frame = -1;
+  bit  locked_before = 1'b0;
+  bit  main_done = 1'b0;
+  bit  chatter_running = 1'b0;
+  int  chatter_crc_errors = 0;
+  time chatter_from = 0;
+  time chatter_valid_at = 0;
+
+  always @(posedge clk) begin
+    if (running && !main_done && atip_frame_now >= MISS_FROM) begin
+      if (atip_frame_now == MISS_FROM && cell_number % 84 == 0 && !atip_locked) fail("ATIP not locked before the missing syncs");
+      if (locked_before && !atip_locked) begin
+        lock_losses++;
+        if (loss_frame < 0) loss_frame = atip_frame_now;
+      end
+    end
+    locked_before = atip_locked;
+    if (chatter_running && atip_crc_error) chatter_crc_errors++;
+    if (chatter_running && chatter_valid_at == 0 && atip_tag[7]) chatter_valid_at = $time;
   end
 
   // soft reset in mid-traffic
@@ -280,7 +343,7 @@ module wobble_atip_tb;
     build_frame(0);
     frames_built = 1;
     cell_level = levels[0];
-    for (int i = 0; i <= ATIP_FRAMES; i++) starts_in_frame[i] = 0;
+    for (int i = 0; i <= ATIP_FRAMES + CHATTER_FRAMES; i++) starts_in_frame[i] = 0;
     running = 1'b1;
 
     fork
@@ -288,7 +351,7 @@ module wobble_atip_tb;
         wait (atip_frame_now == ATIP_FRAMES);
       end
       begin
-        repeat (5000000) @(posedge clk);
+        repeat (8000000) @(posedge clk);
         fail("watchdog");
       end
     join_any
@@ -305,12 +368,39 @@ module wobble_atip_tb;
     if (realigns != 1 || realign_frame != JUMP_FRAME + 1) begin
       fail($sformatf("%0d realignments after the first valid tag, last in ATIP frame %0d, wanted 1 in frame %0d", realigns, realign_frame, JUMP_FRAME + 1));
     end
+    if (lock_losses != 1 || loss_frame != LOSS_FRAME)
+      fail($sformatf("%0d ATIP lock losses over the missing syncs, first in ATIP frame %0d, wanted 1 in frame %0d",
+                     lock_losses, loss_frame, LOSS_FRAME));
+
+    main_done = 1'b1;
+
+    // Chatter at every wobble crossing, at 16x after a soft reset. The pulses are shorter than the
+    // four clk samples that an edge must hold, so both edges of a half period move by the same delay
+    // and the ATIP frames must decode as on a clean wobble.
+    @(posedge clk);
+    channel_reset <= 1'b1;
+    disc_speed = FIRST_SPEED;
+    speed <= 5'(FIRST_SPEED);
+    repeat (20) @(posedge clk);
+    channel_reset <= 1'b0;
+    last_time = '0;
+    last_valid = 1'b0;
+    chatter = 1'b1;
+    chatter_running = 1'b1;
+    chatter_from = $time;
+    wait (atip_frame_now == ATIP_FRAMES + CHATTER_FRAMES);
+    if (chatter_valid_at == 0) fail("no valid tag from a wobble that chatters at its crossings");
+    if (!atip_locked || !atip_tag[7]) fail("ATIP lock or valid tag lost on a wobble that chatters at its crossings");
+    if (chatter_crc_errors != 0) fail($sformatf("%0d CRC errors on a wobble that chatters at its crossings", chatter_crc_errors));
     $display("wobble_atip_tb: %0d frame starts, %0d tags checked, valid from %0t ns, worst offset %0.2f EFM frames",
              frame_starts, tags_checked, valid_from / 1000, worst_offset);
     $display("wobble_atip_tb: CRC errors %0d before and %0d after the speed change, %0d realignment in ATIP frame %0d",
              crc_errors_before_change, crc_errors_after_change, realigns, realign_frame);
     $display("wobble_atip_tb: ATIP lock lost for %0d clk cycles after the speed change, relocked %0t ns after the soft reset",
              unlocked_after_change, (relocked_at - reset_at) / 1000);
+    $display("wobble_atip_tb: ATIP lock lost %0d times over the missing syncs, first in ATIP frame %0d", lock_losses, loss_frame);
+    $display("wobble_atip_tb: chatter at the crossings over %0d ATIP frames: tag valid %0t ns after the soft reset, %0d CRC errors",
+             CHATTER_FRAMES, chatter_valid_at == 0 ? 0 : (chatter_valid_at - chatter_from) / 1000, chatter_crc_errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
