@@ -8,7 +8,8 @@ import sys
 def names(path):
     try:
         with open(path) as handle:
-            return {line.split()[0] for line in handle if line.strip()}
+            # the DEF's list of rerouted nets escapes brackets, the noise lists don't
+            return {line.split()[0].replace("\\", "") for line in handle if line.strip()}
     except OSError as error:
         sys.exit(f"noise compare: can't read {path}: {error}")
 

@@ -32,6 +32,8 @@ def main():
             ("fewer nets than release 1.2", ["a", "b"], ["a"], ["eco_x"], 0),
             ("a rerouted net over the bound", ["a"], ["a", "eco_x"], ["eco_x"], 1),
             ("a net over the bound on the revision alone", ["a"], ["a", "c"], ["eco_x"], 1),
+            ("a rerouted bus bit over the bound on both, escaped in the rerouted list",
+             ["a", "r.sticky[9]"], ["a", "r.sticky[9]"], ["r.sticky\\[9\\]"], 1),
             ("a missing list", ["a"], None, ["eco_x"], 1),
         ]
         for title, release, revision, changed, expected in cases:
