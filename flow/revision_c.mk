@@ -46,14 +46,23 @@ $(REVC_BUILD)/map/mapping.json: $(BUILD)/hash/revc_map
 revc: $(REVC_BUILD)/berneray.odb
 $(REVC_BUILD)/berneray.def: $(REVC_BUILD)/berneray.odb ;
 $(eval $(call hashed,revc,$(REVC_START) $(REVC_BUILD)/map/mapping.json scripts/eco_def.py scripts/eco_route.py \
-  flow/revision_c_route.tcl flow/revision_c_finish.tcl $(FLOW_COMMON)))
+  flow/revision_c_route.tcl flow/revision_c_spacing.txt flow/revision_c_reroute.txt flow/revision_c_finish.tcl \
+  $(FLOW_COMMON)))
 $(REVC_BUILD)/berneray.odb: $(BUILD)/hash/revc
 	@mkdir -p $(@D)
 	python3 scripts/eco_route.py --start $(REVC_START) --mapping $(REVC_BUILD)/map/mapping.json \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layout "$(LAYOUT)" --route-script flow/revision_c_route.tcl \
-	  --build $(@D)
+	  --reroute flow/revision_c_reroute.txt --build $(@D)
 	$(LAYOUT) flow/revision_c_finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	@grep -i "antenna" $(@D)/finish.log | tail -3
+
+# The mapping record, generated from the stage's files and sign-off's slow parasitics of the revision
+.PHONY: revc-report
+revc-report: revc
+	python3 scripts/eco_report.py --mapping $(REVC_BUILD)/map/mapping.json --start $(REVC_START) \
+	  --final $(REVC_BUILD)/berneray.def --changed $(REVC_BUILD)/changed_nets.txt \
+	  --logic-changed $(REVC_BUILD)/changed_by_logic.txt --reroute flow/revision_c_reroute.txt \
+	  --spef build/signoff/berneray_c/parasitics/slow_1p08V_125C.spef --out runs/revision_c_mapping.rst
 
 # Hand-off views of the revision, written from its database
 .PHONY: revc-views
@@ -63,7 +72,7 @@ revc-views: revc revc-gds
 # The coupling stage's noise bound on the revision's database, with the router's extraction, as a check:
 # the flow's noise round adds cells and can't run in a metal-only stage
 .PHONY: revc-coupling eco-coupling
-revc-coupling: revc $(BUILD)/eco/coupling/victims.txt
+revc-coupling: revc $(BUILD)/eco_def/coupling/victims.txt
 	@mkdir -p $(REVC_BUILD)/coupling
 	COUPLING_STAGE=revc $(LAYOUT) flow/coupling.tcl > $(REVC_BUILD)/coupling/coupling.log 2>&1 || \
 	  { tail -20 $(REVC_BUILD)/coupling/coupling.log; exit 1; }
@@ -72,17 +81,23 @@ revc-coupling: revc $(BUILD)/eco/coupling/victims.txt
 	  --out $(REVC_BUILD)/coupling/noise --victims $(REVC_BUILD)/coupling/victims.txt \
 	  >> $(REVC_BUILD)/coupling/coupling.log 2>&1 || { tail -20 $(REVC_BUILD)/coupling/coupling.log; exit 1; }
 	@tail -1 $(REVC_BUILD)/coupling/coupling.log
-	python3 scripts/eco_noise_compare.py --release $(BUILD)/eco/coupling/victims.txt \
+	python3 scripts/eco_noise_compare.py --release $(BUILD)/eco_def/coupling/victims.txt \
 	  --revision $(REVC_BUILD)/coupling/victims.txt --changed $(REVC_BUILD)/changed_nets.txt
 
-# the same bound on release 1.2's final layout, which the revision's is held against: the router's
+# The same bound on release 1.2's final layout, which the revision's is held against. The router's
 # extraction puts more of a net's capacitance into coupling than sign-off's, so the final layouts of
-# both releases keep nets over it that sign-off's parasitics clear
-eco-coupling: $(BUILD)/eco/coupling/victims.txt
-$(BUILD)/eco/coupling/victims.txt: $(BUILD)/eco/berneray.odb flow/coupling.tcl $(NOISE_SCRIPTS)
+# both releases keep nets over it that sign-off's parasitics clear. Release 1.2's database is read back
+# from its DEF, as the revision's is from its spliced DEF (flow/revision_c_baseline.tcl): read from the
+# flow's own database, the same wires give other RC nodes, and 11 nets near the bound moved across it.
+eco-coupling: $(BUILD)/eco_def/coupling/victims.txt
+$(eval $(call hashed,eco_def,$(BUILD)/eco/berneray.def flow/revision_c_baseline.tcl $(FLOW_COMMON)))
+$(BUILD)/eco_def/berneray.odb: $(BUILD)/hash/eco_def
 	@mkdir -p $(@D)
-	COUPLING_STAGE=eco $(LAYOUT) flow/coupling.tcl > $(@D)/coupling.log 2>&1 || { tail -20 $(@D)/coupling.log; exit 1; }
-	python3 scripts/crosstalk_noise.py --parasitics $(@D) --layout "$(LAYOUT)" --database $(BUILD)/eco/berneray.odb \
+	$(LAYOUT) flow/revision_c_baseline.tcl > $(@D)/read.log 2>&1 || { tail -20 $(@D)/read.log; exit 1; }
+$(BUILD)/eco_def/coupling/victims.txt: $(BUILD)/eco_def/berneray.odb flow/coupling.tcl $(NOISE_SCRIPTS)
+	@mkdir -p $(@D)
+	COUPLING_STAGE=eco_def $(LAYOUT) flow/coupling.tcl > $(@D)/coupling.log 2>&1 || { tail -20 $(@D)/coupling.log; exit 1; }
+	python3 scripts/crosstalk_noise.py --parasitics $(@D) --layout "$(LAYOUT)" --database $(BUILD)/eco_def/berneray.odb \
 	  --refine 0 --threads 4 --build $(@D)/work --out $(@D)/noise --victims $@.new >> $(@D)/coupling.log 2>&1 || \
 	  { tail -20 $(@D)/coupling.log; exit 1; }
 	mv $@.new $@

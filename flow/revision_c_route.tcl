@@ -13,6 +13,25 @@ set_routing_layers -signal $signal_layers
 # whose fast edges couple into the held neighbours, and the release 1.2 nets that they extend are
 # weak victims themselves; the coupling stage's bound failed both kinds at single spacing.
 create_ndr -name eco_spacing -spacing {Metal2:Metal5 *2}
+# Changed nets that passed too close to a weak held victim in an earlier layout keep four times the
+# spacing (flow/revision_c_spacing.txt says which and why).
+create_ndr -name eco_wide_spacing -spacing {Metal2:Metal5 *4}
+set wide 0
+set input [open flow/revision_c_spacing.txt]
+while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        error "flow/revision_c_spacing.txt names $name, which is not a changed net of the scratch layout"
+    }
+    assign_ndr -ndr eco_wide_spacing -net $name
+    incr wide
+}
+close $input
+puts "revc: $wide changed nets at four times the spacing"
 set spaced 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {

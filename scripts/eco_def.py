@@ -253,7 +253,7 @@ def splice(args):
             if sorted(terminals(new_wiring[name])) != sorted(terminals(entry)):
                 sys.exit(f"eco_def: {name} has other pins in the routed scratch DEF")
             # the routing rule was the router's alone, and the edited DEF does not define it
-            out.append(re.sub(r"\s*\+ NONDEFAULTRULE eco_spacing\b", "", new_wiring[name]))
+            out.append(re.sub(r"\s*\+ NONDEFAULTRULE eco_(?:wide_)?spacing\b", "", new_wiring[name]))
         else:
             out.append(entry)
     if missing:

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--route-script", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--reroute", help="held nets to route again at the changed nets' spacing, one a line "
+                        "with its reason ('#' starts a comment)")
     parser.add_argument("--early-iterations", type=int, default=20,
                         help="router iterations of every round but the last")
     args = parser.parse_args()
@@ -47,6 +49,32 @@ def main():
     run(f"{tool} edit --start {args.start} --mapping {args.mapping} --out {edited} --changed {changed}",
         os.path.join(folder, "edit.log"))
     shutil.copy(changed, os.path.join(folder, "changed_by_logic.txt"))
+    victims = []
+    if args.reroute:
+        victims = [line.split()[0] for line in open(args.reroute) if line.split() and not line.startswith("#")]
+        listed = open(changed).read().split()
+        def_nets = set(re.findall(r"^\s*- (\S+)", open(edited).read().split("\nNETS ", 1)[1], re.M))
+        for name in victims:
+            if name not in def_nets:
+                sys.exit(f"eco_route: {args.reroute} names {name}, which is no net of the edited DEF")
+            if name in listed:
+                sys.exit(f"eco_route: {args.reroute} names {name}, which the logic changes already")
+        with open(changed, "a") as handle:
+            handle.writelines(f"{name}\n" for name in victims)
+        # their old wiring goes, or the router may give it back as it was
+        sys.path.insert(0, HERE)
+        import eco_def
+        text = open(edited).read()
+        head, header, entries, tail = eco_def.sections(text)
+        cleared = []
+        for entry in entries:
+            name = eco_def.net_name(entry)
+            if name in victims:
+                entry = "\n" + eco_def.write_entry(name, eco_def.terminals(entry), eco_def.use_of(entry))
+            cleared.append(entry)
+        with open(edited, "w") as handle:
+            handle.write(head + header + "".join(cleared) + "\n" + tail)
+        print(f"eco_route: {len(victims)} held nets routed again ({', '.join(victims)})")
 
     scratch = os.path.join(folder, "scratch.def")
     report = os.path.join(folder, "route_drc.rpt")
@@ -86,8 +114,8 @@ def main():
         f"--changed {changed} --out {os.path.join(folder, 'spliced.def')}", os.path.join(folder, "splice.log"))
     logic = set(open(os.path.join(folder, "changed_by_logic.txt")).read().split())
     final = set(open(changed).read().split())
-    print(f"eco_route: {len(final)} nets rerouted, {len(logic)} changed by the logic and "
-          f"{len(final - logic)} released next to violations")
+    print(f"eco_route: {len(final)} nets rerouted, {len(logic)} changed by the logic, {len(victims)} routed "
+          f"again for noise and {len(final - logic) - len(victims)} released next to violations")
 
 
 if __name__ == "__main__":
