@@ -146,8 +146,8 @@ revc-paths:
 	    { tail -20 build/ownchecks_c/paths/$$mode.$$corner.log; exit 1; }; \
 	  cat build/ownchecks_c/paths/$$mode.$$corner.txt >> build/ownchecks_c/paths/new_paths.txt; done; done
 	@sort -k5 -g build/ownchecks_c/paths/new_paths.txt > build/ownchecks_c/paths/by_slack.txt
-	@awk '$$3 == "max"' build/ownchecks_c/paths/by_slack.txt | head -3
-	@awk '$$3 == "min"' build/ownchecks_c/paths/by_slack.txt | head -3
+	@awk '$$3 == "max" && count++ < 3' build/ownchecks_c/paths/by_slack.txt
+	@awk '$$3 == "min" && count++ < 3' build/ownchecks_c/paths/by_slack.txt
 
 # Picture of the revision's rerouted nets and the spare groups that hold its cells
 .PHONY: picture-revc
