@@ -431,10 +431,11 @@ the fix and the test or run that covers it.
        ``make own-crosstalk-delay`` on the ECO layout. The frozen check's
        count of rerouted nets is recorded against the list of changed
        nets.
-     - open: sign-off's parasitics and ``make own-crosstalk-noise`` and
-       ``own-crosstalk-delay`` pass, but the coupling stage's bound puts 12
-       untouched nets beside the new wires over their thresholds
-       (``runs/revision_c_1.rst``); 175 nets rerouted against 176 changed
+     - run passes: on the third layout the coupling stage's bound lists
+       the same 103 nets as release 1.2's layout and no rerouted one,
+       ``make own-crosstalk-noise`` and ``own-crosstalk-delay`` pass, and
+       frozen counts 177 nets rerouted against 178 routed by the stage
+       (``runs/revision_c_1.rst``)
    * - C4
      - Deinterleaver 1's two SRAM ``A_BIST_ADDR[0]`` hold ends were
        estimated at -0.044 ns under an early factor of -1

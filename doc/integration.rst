@@ -858,9 +858,10 @@ with the project's Activ and GatPoly fill. TopVia1, TopMetal1, TopVia2 and
 TopMetal2 carry only the power grid and stay too. A fix must pass sign-off
 again like any layout.
 
-The metal-only ECO stage, which would make such a change and show that
-the base layers are unchanged, is not built yet, and no fix has been tried
-with the spares.
+The metal-only ECO stage now exists and was first used for Revision C
+(below): 76 spares joined in metal, with the masks below Metal1 compared to
+release 1.2's by ``make own-masks``. It serves as the pattern for a later
+fix.
 
 Crosstalk
 ---------
@@ -920,12 +921,62 @@ modes read one more constraints file, ``constraints/revision_c.sdc``, which the
 views' SDC files include.
 
 ``make revc-views`` builds Revision C's hand-off views into
-``build/views_c/``, with the same files and make structure as release 1.2's
-in the table below (GDS, abstract LEF, Liberty for the func and shift modes
-at each corner, final netlist, SPEF a corner and SDC a mode). They are
-built in the working build at the commit that ``runs/revision_c_1.rst``
-names. The release run of release 1.3 from a clean checkout has not been
-made, so no tagged commit stands behind these views yet.
+``build/views_c/`` from the revision's database, with the same make
+structure as release 1.2's views (Hand-off views above). ``make signoff``
+builds them, and for release 1.3 they come from its release run from a
+clean checkout of the release commit (tag ``release-1.3``). Each timing
+model is written by a session that loads its own corner alone, as for
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 32 13 15
+
+   * - Deliverable
+     - Make target
+     - File under ``build/``
+     - Commit
+     - Run
+   * - GDS of Revision C, release 1.2's front-end layers with new metal
+       and metal fill
+     - ``revc-views``
+     - ``views_c/berneray.gds``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - Abstract LEF (outline and pins as release 1.2's)
+     - ``revc-views``
+     - ``views_c/berneray.lef``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - Liberty, func and shift modes, one per corner
+     - ``revc-views``
+     - ``views_c/berneray_CORNER.lib``,
+       ``views_c/berneray_shift_CORNER.lib`` for ``slow_1p08V_125C``,
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - Final netlist
+     - ``revc-views``
+     - ``views_c/berneray.v``, ``views_c/berneray_full.v``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - SPEF, one per corner
+     - ``revc-views``
+     - ``views_c/berneray_CORNER.spef``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - SDC, one per mode, with ``constraints/revision_c.sdc`` in func and
+       mbist
+     - ``revc-views``
+     - ``views_c/berneray_func.sdc``, ``views_c/berneray_shift.sdc``,
+       ``views_c/berneray_mbist.sdc``
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
+   * - Changed masks
+     - ``own-masks``
+     - Metal1 to Metal5 and Via1 to Via4 (table above)
+     - tag ``release-1.3``
+     - ``runs/release_1_3.rst``
 
 Not signed off yet
 ------------------
@@ -1015,8 +1066,9 @@ What a correction costs after tape-out, in short:
   a register write at start-up, and no change to the chip
 * a small logic change elsewhere: a metal-only fix with the spare cells
   (Spare cells above), which changes Metal1 to Metal5 and Via1 to Via4
-  and keeps the base layers and the TopMetal power grid. The ECO stage
-  for it is not built and no such fix was tried, so this is an estimate.
+  and keeps the base layers and the TopMetal power grid. Revision C was
+  built this way (``make revc``), so the cost is measured for one fix of
+  76 spares, not estimated.
 * a different bit order, frame length or field layout of the ATIP frame, or
   a change too large for the spares: new front-end masks (Activ, GatPoly,
   implants and contacts, with the project's own Activ and GatPoly fill)
@@ -1040,12 +1092,15 @@ The other open items are these, and the README's known weaknesses say more.
   header copy are tested only in unit testbenches, and the chip's
   testbench reaches three cycles of that window.
 * The crosstalk bounds (Crosstalk above) take every neighbour at the
-  victim's own slew for delay and count no timing windows. A faster
-  neighbour could take two SRAM BIST address inputs under zero hold by an
-  estimated 44 ps, which was not refined. The noise bound leaves out noise
-  that passes through a gate, and its worst net is at 97% of its threshold.
-* The spare cells have not been used by a metal-only ECO, and the stage
-  for one is not built.
+  victim's own slew for delay and count no timing windows. The two SRAM
+  BIST address inputs that a faster neighbour could have taken 44 ps under
+  zero hold were refined with each neighbour's own slew and window, and
+  hold +0.17 ns (``runs/crosstalk_2.rst``); no other end was refined. The
+  noise bound leaves out noise that passes through a gate, and its worst
+  net is at 97% of its threshold.
+* The spare cells were used once, by Revision C's metal-only ECO, which
+  took 76 of them (71 gates of the plan's 40 to 70). The groups beside the
+  register file have no ``buf_4`` left.
 * Sign-off's own rtl check still leaves channel 2's ``crc_good`` to random
   runs. The project proves it on the framer cut out of the routed netlist
   (``runs/equivalence_crc_1.rst``), with the registers that feed the framer

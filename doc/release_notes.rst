@@ -1,29 +1,55 @@
 Berneray-CIRC release notes
 ===========================
 
-Revision C (release 1.3, not yet released)
-------------------------------------------
+Release 1.3
+-----------
 
-Revision C adds a global mask of interrupt causes, ``IRQ_CAUSE_ENABLE`` at
-0x0E (reset 0x7C), and reads ``REVISION`` as 0x03. A channel now requests
-the interrupt only for the sticky bits whose cause is enabled, while
-``IRQ_STATUS`` and every other register keep release 1.2's meaning, so a
-host that leaves the mask at its reset value sees release 1.2's chip apart
-from the two registers. The specification (Interrupt) and the interface
-give the rules.
+Release 1.3 is Revision C. It adds a global mask of interrupt causes,
+``IRQ_CAUSE_ENABLE`` at 0x0E (reset 0x7C), and reads ``REVISION`` as 0x03.
+A channel now requests the interrupt only for the sticky bits whose cause
+is enabled, while ``IRQ_STATUS`` and every other register keep release
+1.2's meaning, so a host that leaves the mask at its reset value sees
+release 1.2's chip apart from the two registers. The specification
+(Interrupt) and the interface give the rules.
 
 It is built as a metal-only change of release 1.2: the new logic is 76 of
 release 1.2's spare cells joined in metal, no cell is added, removed, moved
 or resized, and the masks below Metal1 equal release 1.2's. Wafers held
 before the first metal can be finished as Revision C with new Metal1 to
 Metal5 and Via1 to Via4 masks. The stage, its mapping and its checks are
-recorded in ``runs/revision_c_1.rst``.
+recorded in ``runs/revision_c_1.rst``, and the release commit is tagged
+``release-1.3``, with its release run from a clean checkout in
+``runs/release_1_3.rst``.
 
-The figures of Revision C come from the working build's runs that the
-record names. The release run of release 1.3 from a clean checkout, with
-``make signoff`` and ``signoff run --release`` of the revision's
-configuration, has not been made, so release 1.3 is not tagged yet. The
-chip is **not signed off**, with the same open item as release 1.2.
+The chip is **not signed off**, with the same open item as release 1.2:
+the routing check counts the 48 signal port pins on the bond pads'
+TopMetal2 as nets above the signal layers, and the project's own layer
+check stands in.
+
+Results
+~~~~~~~
+
+The figures come from Revision C's whole sign-off run and the project's
+own checks in the working build at commit 38a4e29 (``runs/revision_c_1.rst``).
+
+=========================================  ==============================
+check                                      result
+=========================================  ==============================
+cells added, removed, moved, resized       none (76 spare cells joined)
+masks below Metal1                         equal to release 1.2's
+setup slack, worst mode (slow, 5% OCV)     +1.444 ns
+hold slack, worst mode (fast)              +0.0818 ns
+crosstalk delay bound, setup / hold        +1.208 / +0.0685 ns
+crosstalk noise bound                      no net over its threshold,
+                                           worst at 97% in ngspice
+power at the peak workload (typical)       45.91 mW
+static drop at the peak workload           0.236% (VSS)
+current density at 1.25 times peak         11.6% of the LEF limit at worst
+DRC, LVS                                   clean, no waiver
+stricter antenna deck                      no marker
+equivalence with the synthesized netlist   proved
+testbench, coverage                        12 runs, 98.3% of lines
+=========================================  ==============================
 
 Release 1.2
 -----------

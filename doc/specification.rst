@@ -987,7 +987,10 @@ noise thresholds and the router would otherwise move neighbours too. The
 flow's own repair, hold, noise and crosstalk rounds add cells, so they do
 not run on Revision C, and the noise and crosstalk delay bounds are run on
 its layout as checks instead. A fix that the new nets need is made in
-routing or with further spare cells.
+routing or with further spare cells. In the layout as built, the changed
+nets keep twice the spacing above Metal1, four of them four times, and two
+held nets that the new wiring had put over the coupling stage's noise
+bound are routed again at double spacing (``runs/revision_c_1.rst``).
 
 The GDS of Revision C takes release 1.2's Activ and GatPoly fill as it is
 and draws only the metal fill again. The GDS stage draws front-end fill

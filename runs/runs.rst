@@ -39,6 +39,7 @@ C, first mapping       7c3c712   sign-off, part  1.442  0      0.082   -        
 C, shared decodes      703f429   sign-off, part  1.442  0      0.082   -         0    702,793 (cells)
 C, double spacing      9e2de1e   sign-off, part  1.444  0      0.082   -         -    702,793 (cells)
 C, record              3f01835   sign-off        1.444  0      0.082   -         0    702,793 (cells)
+C, noise mend, record  38a4e29   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,

@@ -19,11 +19,11 @@ berneray_c,core_area_um2,2.27319e+06
 berneray_c,die_area_um2,4.99076e+06
 berneray_c,excepted_endpoints,1308
 berneray_c,exceptions,19
-berneray_c,hold_slack_ns,0.081908
+berneray_c,hold_slack_ns,0.081782
 berneray_c,max_delays_ns,30
 berneray_c,period_ns,10
-berneray_c,power_mw,45.9152
-berneray_c,setup_slack_ns,1.44377
+berneray_c,power_mw,45.9145
+berneray_c,setup_slack_ns,1.4437
 berneray_c,synth_cells,36193
 berneray_c,timed_endpoints,57139
-berneray_c,wire_length_um,1.8629e+06
+berneray_c,wire_length_um,1.86307e+06
