@@ -916,7 +916,7 @@ every layer below Metal1       unchanged (``make own-masks``)
 
 Wafers held before the first metal can therefore be finished as Revision C
 with the nine new masks. Timing, power and static drop are release 1.2's
-within 2 ps and 0.01 mW (``runs/revision_c_1.rst``), and the revision's
+within 2 ps and 0.01 mW (``runs/release_1_3.rst``), and the revision's
 modes read one more constraints file, ``constraints/revision_c.sdc``, which the
 views' SDC files include.
 
@@ -1009,8 +1009,9 @@ It is on the pending list as a fault of the check, and the project's
 signal-layer check on the routed layout stands in for it. It found no
 signal or clock wire or via above Metal5. Release 1.0's release run
 (``runs/release_1.rst``) ended the same way, SIGNOFF OPEN on this item
-alone, and so did Revision C's whole sign-off in the working build
-(``runs/revision_c_1.rst``), under a pending row of its own configuration.
+alone, and so did Revision C's whole sign-off in the release run of
+release 1.3 (``runs/release_1_3.rst``), under a pending row of its own
+configuration.
 
 Known risks
 -----------

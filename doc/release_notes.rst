@@ -29,8 +29,9 @@ check stands in.
 Results
 ~~~~~~~
 
-The figures come from Revision C's whole sign-off run and the project's
-own checks in the working build at commit 38a4e29 (``runs/revision_c_1.rst``).
+The figures come from the release run of release 1.3 from a clean
+checkout of the release commit (``runs/release_1_3.rst``), whose sign-off
+of Revision C ended SIGNOFF OPEN on the item above alone.
 
 =========================================  ==============================
 check                                      result
