@@ -17,7 +17,8 @@ FORMAL_DECODER := rtl/berneray_pkg.sv rtl/rs_code_pkg.sv rtl/gf_multiplier.sv rt
 FORMAL_LOOSE_DECODER := u_c2.collect u_c2.u_chien.root_count u_c2.u_chien.root_lane
 
 .PHONY: formal-mutants
-formal-mutants: formal-mutant-93 formal-mutant-93-wrong formal-mutant-9 formal-mutant-9-wrong
+formal-mutants: formal-mutant-93 formal-mutant-93-wrong formal-mutant-9 formal-mutant-9-wrong \
+  formal-seed2-mutant-99 formal-seed2-mutant-99-wrong
 
 # scratch copy of the RTL with one patch: $(call formal_copy,NAME)
 define formal_copy
@@ -65,6 +66,37 @@ $(eval $(call formal_equivalence,mutant-93,efm_frontend,$(FORMAL_FRONTEND),clk c
 $(eval $(call formal_equivalence,mutant-93-wrong,efm_frontend,$(FORMAL_FRONTEND),clk clk_io,rst_n rst_io_n,1))
 $(eval $(call formal_induction,mutant-9,c2_word_decoder,$(FORMAL_DECODER),$(FORMAL_LOOSE_DECODER),PASS))
 $(eval $(call formal_induction,mutant-9-wrong,c2_word_decoder,$(FORMAL_DECODER),$(FORMAL_LOOSE_DECODER),FAIL))
+
+# Mutant 99 of the second draw (seed 2) leaves the front end's pin_valid out of its clk_io reset. It
+# changes the unit's outputs when the channel leaves soft reset before the first clk_io load, so it is
+# proved at the front end inside the chip's clock and reset logic and register file, with spi_sclk and
+# every other input free (seed2_mutant_99.sv). The model checker's induction proves it for each of
+# the four channels in a few seconds, and a cover task must show a channel leaving soft reset
+# and taking words. The wrong patch also resets CHANNEL_RESET to 0, and each channel's proof must
+# then give a counterexample. VERDICT is what every channel's task must give, PASS or FAIL.
+FORMAL_SEED2_99 := tests/formal/seed2_mutant_99.sv tests/formal/seed2_mutant_99.sby
+# $(call formal_reset,NAME,VERDICT)
+define formal_reset
+.PHONY: formal-$(1)
+formal-$(1):
+	$$(call formal_copy,$(1))
+	FORMAL_GOLD=rtl FORMAL_GATE=$(FORMAL)/$(1)/rtl FORMAL_CELLS=tests/unit/kit_cells_sim.sv \
+	  FORMAL_OUT=$(FORMAL)/$(1)/miter.il yosys -q -l $(FORMAL)/$(1)/miter.log -c tests/formal/seed2_mutant_99.tcl > /dev/null
+	cp $(FORMAL_SEED2_99) $(FORMAL)/$(1)/
+	@cd $(FORMAL)/$(1) && { sby -f seed2_mutant_99.sby > sby.log 2>&1 || true; } && \
+	  verdict() { grep -oE "\[seed2_mutant_99_$$$$1\] DONE \([A-Z]+" sby.log | sed 's/.*(//'; } && \
+	  grep -E "summary: (successful|.*failed assertion|.*reached cover)|DONE" sby.log; status=0; \
+	  for task in channel_0 channel_1 channel_2 channel_3; do \
+	    if [ "$$$$(verdict $$$$task)" != $(2) ]; then echo "formal-$(1): $$$$task '$$$$(verdict $$$$task)', needs $(2)"; status=1; fi; \
+	    if [ $(2) = FAIL ] && [ ! -s seed2_mutant_99_$$$$task/engine_0/trace.vcd ]; then \
+	      echo "formal-$(1): $$$$task gave no counterexample trace"; status=1; fi; \
+	  done; \
+	  if [ "$$$$(verdict reach)" != PASS ]; then echo "formal-$(1): reach '$$$$(verdict reach)', needs PASS"; status=1; fi; \
+	  exit $$$$status
+endef
+
+$(eval $(call formal_reset,seed2-mutant-99,PASS))
+$(eval $(call formal_reset,seed2-mutant-99-wrong,FAIL))
 
 # The programmable ATIP check with the registers' reset values against the fixed check of release
 # 1.0, for every time and check word. The wrapper takes a time and a check word, shifts the time into
