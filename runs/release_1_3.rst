@@ -1,8 +1,11 @@
 Release 1.3 runs
 ================
 
-Both runs started from a fresh clone at the release commit 26c97e3 (tag ``release-1.3``), with an empty
-build folder and a bare environment in which only the tool and kit paths were set.
+Every run below started from a fresh clone at the release commit 26c97e3 (tag ``release-1.3``), with an
+empty build folder and a bare environment in which only the tool and kit paths were set. The first
+``make signoff`` and ``signoff run --release`` ran on one machine. That machine was shut down while the
+first ``make signoff`` was still running the revision's own checks, which ended it. A second ``make
+signoff``, on the machine that replaced it, ran to its end (last section).
 
 ``make signoff``
 ----------------
@@ -107,8 +110,8 @@ goes::
 
 The revision's crosstalk bounds, the ``crc_good`` proof, the planted tests, the coupling stage's
 comparison, the BIST address refinement, the timing of the new paths and the mask comparison were
-still running in this ``make signoff`` when this record was written. On the same layout in the working
-build at 38a4e29 every one of them passed (``runs/revision_c_1.rst``).
+still running when the machine was shut down, so this ``make signoff`` has no exit status and no result
+for them. The second ``make signoff`` below ran every one of them, and each passed.
 
 ``signoff run --release``
 -------------------------
@@ -136,5 +139,54 @@ signoff`` the 863 that include the kit's extra rules, both with no marker. Relea
 with that item open, and the design is not signed off while it stands.
 
 The release script was stopped after the revision's whole sign-off so that the release run could start
-beside the remaining own checks, so ``make signoff``'s exit status was read from its log rather than
-recorded by the script.
+beside the remaining own checks, which ``make signoff`` went on with until the machine was shut down.
+
+Second ``make signoff``
+-----------------------
+
+On the replacing machine, a fresh clone of the tag with the locked limits beside it ran ``make
+signoff`` alone from 04:05 to 07:21 UTC on 27 December (3 hours 16 minutes) and exited 0. Both routed
+DEFs again came out byte for byte as above (sha256 a819e12a... for release 1.2, a1e8d5f8... for
+Revision C).
+
+Release 1.2's configuration ended ``SIGNOFF OPEN berneray (not signed off): 30 passed; open: routing;
+not applicable: frozen, rebuilt, levels``. The lock check passed 2 of 2 items this time, and the record
+check passed 16 of 16 with setup +1.4421 ns, hold +0.0820 ns, 45.91 mW and 1,842 mm of wire. DRC took
+2,076 s.
+
+Revision C's configuration ended ``SIGNOFF OPEN berneray_c (not signed off): 31 passed; open: routing;
+not applicable: rebuilt, levels``, with frozen at 0 cells added, removed, moved and resized and 177 nets
+rerouted, setup +1.4437 ns, hold +0.0818 ns, 45.91 mW, static drop 0.236%, 1,863 mm of wire, 19
+exceptions over 1,308 endpoints, coverage 98.3% of lines and 97.6% of branches, mutants 29 of 30 and 15
+of 20, faults 11 of 11 and record 16 of 16. The routing check's layer bar was the only open item in
+both, as before: sign-off is still at version 1.6d, and the item stays a 'tool:' row. The testbench's
+RTL runs took 26.8 s, and sign-off made no note of their length.
+
+Every own check and planted test passed on both layouts. On release 1.2's they were as in the first
+run. On the revision's::
+
+   scan: PASS
+   mbist: PASS
+   fourstate: PASS
+   current density: PASS
+   tm2 spacing: PASS
+   clocks: PASS
+   PASS no signal or clock wire or via above Metal5
+   antenna: PASS, 0 markers on 0 gates, 0 over the limit, 0 within 220, 0 run problems
+   spare reach: PASS, worst 145.1 um, within 150 um
+   crosstalk noise: PASS, 125589 net-corners, worst _29268_ at fast 0.604 V against 0.537 V
+   crosstalk delay: PASS, worst setup 1.2077 ns, worst hold 0.0685 ns under the bound, 0 faults, 9 s
+   noise compare: 103 nets over the bound on the revision, 103 on release 1.2, 103 on both
+   noise compare: PASS, no rerouted net and no net beyond release 1.2's list
+   crosstalk refine: PASS, 0 faults, 32 s
+   masks that change: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+   masks below Metal1: PASS
+
+The proof of ``crc_good`` on channel 2's framer passed, and its planted gate gave the difference at
+``crc_good`` that the target needs. These ran with the planted tests of scan, MBIST, four-state, current density, layers, antenna, spare reach, both
+crosstalk bounds, clocks, the refinement (``A_BIST_ADDR[0]`` fell to -0.0244 ns with a faster
+neighbour planted), the mask comparison (14 cases) and the noise comparison (6 cases). The two
+``A_BIST_ADDR[0]`` ends of deinterleaver 1 refined to +0.1714 and +0.1766 ns in every mode. The new
+paths' worst ends were +4.174 ns on the ``spi_sclk`` bound into ``read_data[5]`` and +6.984 ns into
+``irq`` for setup, and +0.198 ns into ``irq`` and +0.282 ns into mask flop ``spare_5_sdfrbpq_0`` for
+hold.

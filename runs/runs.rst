@@ -41,6 +41,7 @@ C, double spacing      9e2de1e   sign-off, part  1.444  0      0.082   -        
 C, record              3f01835   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 C, noise mend, record  38a4e29   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 release 1.3, signoff   26c97e3   sign-off        1.444  0      0.082   -         0    702,793 (cells)
+release 1.3, 2nd make  26c97e3   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
