@@ -1,7 +1,8 @@
 # Synthesis of the Berneray-CIRC chip top with its pads
-# gatesyn tools/synth.tcl OUTPUT_FOLDER SDC_FILES RTL_FILES
+# gatesyn tools/synth.tcl OUTPUT_FOLDER SDC_FILES RTL_FILES [CLOCK_GATING_SCRIPT]
+# The low-power layout names tools/clock_gating.tcl as the fourth word; release 1.2 and Revision C name none.
 
-lassign $argv output sdc_files rtl_files
+lassign $argv output sdc_files rtl_files clock_gating
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count 8
 
@@ -27,11 +28,18 @@ read_rtl -top berneray {*}$rtl_files
 foreach sdc $sdc_files {
     read_sdc $sdc
 }
+if {$clock_gating ne ""} {
+    source $clock_gating
+}
 
 # The scan gates stay for the stitch, which joins the chains at their pins.
 set_dont_touch [get_cells -quiet {u_core.u_scan_*_gate_*.u_cell}]
 
 synthesize -stages $output/stages
+# the equivalence check of a gated netlist follows the gates by these hints, which hold the stages too
+if {$clock_gating ne ""} {
+    write_hints $output/hints
+}
 report_results
 report_cell_usage
 write_netlist $output/berneray.v

@@ -28,6 +28,10 @@ gatesyn ref --top berneray --names slang \
   --remove-port scan_out -o $(1) $(2)
 endef
 
+# A netlist with clock gates from synthesis: the checker takes each gate as its registers' enable, as
+# synthesis's hints ask. The low-power layout sets EQUIVALENCE_KEYS to this.
+EQUIVALENCE_GATED_KEYS := "clock_gates: as_enables"
+
 # Writes the equivalence job for the placed netlist against the RTL reference: $(call equivalence_job,FOLDER)
 # Scan stitching rewires scan_out, and scan_en holds the flops in capture, so the outputs leave the
 # comparison and scan_en is held low. Several clocks need control_rule off, which leaves glitches and
@@ -47,6 +51,7 @@ printf '%s\n' \
   "constants: {scan_en: 0}" \
   "control_rule: off" \
   "hints: ['in/stages']" \
+  $(EQUIVALENCE_KEYS) \
   "threads: 8" \
   "budget_wall_s: 900" \
   "report_json: 'report.json'" \
