@@ -260,6 +260,7 @@ early: place
 # Revision C, the metal-only ECO of release 1.3, and its masks against release 1.2's
 include flow/revision_c.mk
 include flow/masks.mk
+include flow/releases.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -981,23 +981,79 @@ release 1.2.
 Not signed off yet
 ------------------
 
-The Revision B RTL is frozen at commit 9eb4d7e (``runs/rtl_freeze_b.rst``), and release
-1.0's was frozen at 0ee8d7f. The release 1.2 release run (``runs/release_1_2.rst``) ran the
-whole sign-off on the final layout, and every check passed apart from the routing item below.
-Among them were slack in every mode and corner (1.442 ns of setup slack at the slow corner,
-0.0820 ns of hold slack at the fast corner), equivalence with the synthesized netlist, power
-(45.91 mW at the peak workload), static drop (0.236% on VSS at the peak workload), DRC with
-density (863 rules with the kit's extra rules, no marker), LVS, the testbench, coverage,
-mutants, gate-level runs, the planted faults and the record. The project's own checks passed
-on the same layout: scan shift, MBIST and four-state simulations, TopMetal2 spacing, clocks
-and starting utilization, signal layers, current density at 1.25 times the peak workload's
-power, the stricter antenna deck, spare reach, the crosstalk delay and noise bounds and the
-proof of channel 2's ``crc_good``.
+Release 1.3's figures come from the second ``make signoff`` of its release
+run (``runs/release_1_3.rst``), from a fresh clone of the release commit
+26c97e3. It rebuilt both layouts byte for byte as before, ran the whole
+sign-off of each configuration on its final layout and then every own
+check, and exited 0. Revision C's RTL is the Revision B RTL, frozen at
+commit 9eb4d7e (``runs/rtl_freeze_b.rst``), with the patch in ``eco/``.
+Release 1.0's was frozen at 0ee8d7f.
 
-Sign-off's rtl check proves 17,331 of its 17,332 compare points and leaves channel 2's
-``crc_good`` to 64 random runs of 20,000 cycles, which found no difference. The project
-proves that register equal to the RTL on channel 2's framer, cut out of the routed netlist
-(``runs/equivalence_crc_1.rst``).
+Revision C's sign-off ended SIGNOFF OPEN with 31 checks passed and only the
+routing item below open. Release 1.2's configuration ended the same way
+with 30 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Revision C
+   * - Setup slack, worst mode (slow)
+     - +1.4421 ns
+     - +1.4437 ns
+   * - Hold slack, worst mode (fast)
+     - +0.0820 ns
+     - +0.0818 ns
+   * - Power at the peak workload (typical)
+     - 45.91 mW
+     - 45.91 mW
+   * - Static drop at the peak workload (VSS)
+     - 0.236%
+     - 0.236%
+   * - Signal wire
+     - 1,842 mm
+     - 1,863 mm
+   * - Exceptions, excepted endpoints
+     - 17, 1,288
+     - 19, 1,308
+   * - Cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0 (177 nets rerouted)
+   * - DRC (863 rules with the kit's extra rules), LVS
+     - no marker, clean
+     - no marker, clean
+   * - Coverage, lines and branches
+     - 98.3%, 97.6%
+     - 98.3%, 97.6%
+   * - Mutants caught, all and control
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+   * - Planted faults, record
+     - 11 of 11, 16 of 16
+     - 11 of 11, 16 of 16
+
+Every own check and its planted test passed on both layouts in the same
+run: scan shift, MBIST and four-state simulations, TopMetal2 spacing,
+clocks, signal layers, current density at 1.25 times the peak workload's
+power, the stricter antenna deck, spare reach, the crosstalk delay and
+noise bounds and the proof of channel 2's ``crc_good``. On the revision
+the coupling stage's noise comparison, the BIST address refinement, the
+timing of the new paths and the mask comparison passed as well.
+
+Every register is proved equal to the RTL, with scan enable held at 0. On
+Revision C, sign-off's rtl check proved the next state, clock and reset of
+all 5,526 registers and the 17 outputs that it compares against the
+patched RTL, channel 2's ``crc_good`` among them. On release 1.2's layout
+the same check proves 5,520 of the 5,521 next states and leaves
+``crc_good`` of channel 2 to 64 random runs of 20,000 cycles, which found
+no difference. That register is proved by the equivalence of the cut unit
+instead. ``make equivalence-crc`` cuts channel 2's framer out of the
+routed netlist and proves it equal to the RTL framer register by register,
+with the registers that feed it as free inputs, whose own next states
+sign-off proves (``runs/equivalence_crc_1.rst``). In the second
+``make signoff`` it proved the register on both layouts, and its planted
+gate gave a difference at ``crc_good``.
 
 One item stays open. The routing check's layer bar counts the chip's 48
 signal port pins, which the layout draws on the TopMetal2 of their bond
@@ -1005,13 +1061,12 @@ pads, as every wire-bonded pad needs. Sign-off reports it as::
 
    fail top_layer: 48 nets above Metal5: clk on TopMetal2 at 1061.000 2129.000 um, ...
 
-It is on the pending list as a fault of the check, and the project's
-signal-layer check on the routed layout stands in for it. It found no
-signal or clock wire or via above Metal5. Release 1.0's release run
-(``runs/release_1.rst``) ended the same way, SIGNOFF OPEN on this item
-alone, and so did Revision C's whole sign-off in the release run of
-release 1.3 (``runs/release_1_3.rst``), under a pending row of its own
-configuration.
+It is on the pending list of each configuration as a fault of the check,
+and the project's signal-layer check on the routed layout stands in for
+it. It found no signal or clock wire or via above Metal5 on either layout.
+Sign-off is still at version 1.6d, and ``signoff run --release`` of the
+revision, run once in the first ``make signoff``'s folder, failed on this
+item alone. Releases 1.0 to 1.2 ended the same way.
 
 Known risks
 -----------
@@ -1102,9 +1157,10 @@ The other open items are these, and the README's known weaknesses say more.
 * The spare cells were used once, by Revision C's metal-only ECO, which
   took 76 of them (71 gates of the plan's 40 to 70). The groups beside the
   register file have no ``buf_4`` left.
-* Sign-off's own rtl check still leaves channel 2's ``crc_good`` to random
-  runs. The project proves it on the framer cut out of the routed netlist
-  (``runs/equivalence_crc_1.rst``), with the registers that feed the framer
-  taken as free inputs.
+* On release 1.2's layout sign-off's own rtl check still leaves channel 2's
+  ``crc_good`` to random runs, while on Revision C's it proves it. The
+  project proves it on both layouts by the equivalence of the framer cut
+  out of the routed netlist (``runs/equivalence_crc_1.rst``), with the
+  registers that feed the framer taken as free inputs.
 * The open sign-off item above, the routing check's count of the pads'
   own pins.

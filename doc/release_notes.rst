@@ -1,6 +1,23 @@
 Berneray-CIRC release notes
 ===========================
 
+Releases
+--------
+
+Each release is one commit of this repository, named by its tag. A copy of
+the repository carries no tags, so ``make tags`` sets them again from the
+table below, which is the one list of release commits. It stops without
+setting any tag if a row names no commit of the repository.
+
+===========  ========================================  ==========  ====================================================
+release      commit                                    date        what it is
+===========  ========================================  ==========  ====================================================
+release-1.0  5999e180b85c51a3d9e6f184cc0328c328d9d69c  2026-12-26  first hand-off of the chip
+release-1.1  71cabc1a69741cd0d152e6fd7ee747bcad06f375  2026-12-26  Revision B, programmable ATIP check and spare cells
+release-1.2  8069da36b726f87a709c3378146ef2ef519b0837  2026-12-26  Revision B with crosstalk bounded and repaired
+release-1.3  26c97e3946d2e30eb1f005440f3526903e9b1c2e  2026-12-26  Revision C, interrupt cause mask in metal alone
+===========  ========================================  ==========  ====================================================
+
 Release 1.3
 -----------
 

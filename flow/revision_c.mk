@@ -58,7 +58,7 @@ $(REVC_BUILD)/berneray.odb: $(BUILD)/hash/revc
 
 # The mapping record, generated from the stage's files and sign-off's slow parasitics of the revision
 .PHONY: revc-report
-revc-report: revc
+revc-report: revc revc-coupling
 	python3 scripts/eco_report.py --mapping $(REVC_BUILD)/map/mapping.json --start $(REVC_START) \
 	  --final $(REVC_BUILD)/berneray.def --changed $(REVC_BUILD)/changed_nets.txt \
 	  --logic-changed $(REVC_BUILD)/changed_by_logic.txt --reroute flow/revision_c_reroute.txt \
@@ -152,6 +152,6 @@ revc-paths:
 # Picture of the revision's rerouted nets and the spare groups that hold its cells
 .PHONY: picture-revc
 picture-revc: doc/layout_revision_c.png
-doc/layout_revision_c.png: $(REVC_BUILD)/berneray.def scripts/eco_picture.py
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(REVC_BUILD)/berneray.def $(REVC_BUILD)/map/mapping.json \
-	  $(REVC_BUILD)/changed_nets.txt $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $@
+doc/layout_revision_c.png: $(REVC_BUILD)/berneray.def $(REVC_BUILD)/map/mapping.json flow/picture_revision_c.tcl
+	$(PICTURE) flow/picture_revision_c.tcl > $(REVC_BUILD)/picture.log 2>&1 || { tail -20 $(REVC_BUILD)/picture.log; exit 1; }
+	@tail -1 $(REVC_BUILD)/picture.log
