@@ -17,6 +17,14 @@ FUNCTIONAL_SDC := constraints/functional.sdc constraints/func.sdc
 CONSTRAINTS := $(filter-out constraints/revision_c.sdc,$(sort $(wildcard constraints/*.sdc)))
 # every layout stage reads the settings and the bond pads' timing view that they name
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/views/bondpad_70x70.lib
+# what synthesis reads: release 1.2's RTL and functional constraints, with no clock gates
+SYNTH_RTL = $(RTL)
+SYNTH_SDC = $(FUNCTIONAL_SDC)
+SYNTH_GATING :=
+SYNTH_ORDER :=
+
+# LOW_POWER=1 runs these stages for the low-power layout (release 2.0) in its own build folder
+include flow/low_power.mk
 
 include tools/tools.mk
 include flow/own_checks.mk
@@ -33,7 +41,9 @@ export FLOW_BUILD := $(BUILD)
   layout cts host repair groute route eco gds picture views clean FORCE
 all: flow
 
-ci: model-test unit function flow check-floorplan test-floorplan equivalence early ci-own revc-function
+# Release 2.0 has Revision C's RTL and locked testbench, so the bench runs once, on its configuration;
+# its layout runs through placement with the checks that need no routing.
+ci: model-test unit lp-function lp-place lp-check-floorplan lp-test-floorplan lp-equivalence lp-early lp-ci-own
 
 # the project's own checks that run before routing, on the placed netlist, and their planted faults
 .PHONY: ci-own
@@ -64,12 +74,12 @@ $(BUILD)/hash/$(1): $(2) FORCE
 endef
 
 # synthesis
-SYNTH_INPUTS := $(RTL) $(FUNCTIONAL_SDC) flow/views/bondpad_70x70.lib tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL) $(FUNCTIONAL_SDC) flow/views/bondpad_70x70.lib tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA)
 $(eval $(call hashed,synth,$(SYNTH_INPUTS)))
 synth: $(BUILD)/synth/berneray.v
-$(BUILD)/synth/berneray.v: $(BUILD)/hash/synth
+$(BUILD)/synth/berneray.v: $(BUILD)/hash/synth | $(SYNTH_ORDER)
 	@mkdir -p $(@D)
-	$(SYNTHESIS) $(@D) "$(FUNCTIONAL_SDC)" "$(RTL)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTHESIS) $(@D) "$(SYNTH_SDC)" "$(SYNTH_RTL)" $(SYNTH_GATING) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 
 # layout stages: $(call layout_stage,NAME,SCRIPT,OUTPUT,INPUTS)
@@ -242,13 +252,15 @@ test-floorplan: place
 # equivalence of the placed netlist with the RTL; the checker wants real paths and its inputs one
 # folder below its working folder
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+# synthesis's record for the checker: its stages, or with clock gates its hints, which hold the stages
+EQUIVALENCE_HINTS ?= stages
 equivalence: $(BUILD)/equivalence/report.json
-$(eval $(call hashed,equivalence,$(BUILD)/place/berneray.odb $(BUILD)/synth/berneray.v $(RTL) flow/views/bondpad_70x70.lib tools/tools.mk))
+$(eval $(call hashed,equivalence,$(BUILD)/place/berneray.odb $(BUILD)/synth/berneray.v $(RTL) $(SYNTH_EXTRA) flow/views/bondpad_70x70.lib tools/tools.mk))
 $(BUILD)/equivalence/report.json: $(BUILD)/hash/equivalence
 	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
-	$(call equivalence_reference,$(BUILD)/equivalence/in/reference.v,$(RTL)) > $(BUILD)/equivalence/reference.log 2>&1
+	$(call equivalence_reference,$(BUILD)/equivalence/in/reference.v,$(SYNTH_RTL)) > $(BUILD)/equivalence/reference.log 2>&1
 	cp $(BUILD)/place/berneray_equivalence.v $(BUILD)/equivalence/in/placed.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	cp -r $(BUILD)/synth/$(EQUIVALENCE_HINTS) $(BUILD)/equivalence/in/stages
 	$(call equivalence_job,$(BUILD)/equivalence)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@tail -3 $(BUILD)/equivalence/run.log

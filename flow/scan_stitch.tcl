@@ -123,6 +123,37 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 puts "scan: $count flops in $scan_chain_count chains of [join $report {, }]"
 
+# Clock gates from synthesis (a layout whose settings name clock_gate_cell): each gate's test enable,
+# tied low by synthesis, takes the shift enable, and the tie cells left driving nothing go.
+if {[info exists clock_gate_cell]} {
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+            continue
+        }
+        set test_pin [$inst findITerm $clock_gate_test_pin]
+        set old [$test_pin getNet]
+        if {$old eq "NULL"} {
+            error "scan stitch: clock gate [$inst getName] has no net on $clock_gate_test_pin"
+        }
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $enable
+        if {[llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old
+        }
+        incr gates
+    }
+    if {$gates == 0} {
+        error "scan stitch: no clock gate of $clock_gate_cell with a tied test enable"
+    }
+    puts "scan: $gates clock gates take the shift enable on $clock_gate_test_pin"
+}
+
 set file [open $::env(FLOW_BUILD)/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $file "chain $chain [llength [lindex $chains $chain]]"

@@ -178,3 +178,9 @@ set antenna_margin 10
 
 # detailed route and fill; decap cells are left out because they break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A layout's own settings, read after these: the low-power layout names flow/settings_lp.tcl. Release 1.2
+# and Revision C name none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

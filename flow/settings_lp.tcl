@@ -1,0 +1,14 @@
+# The low-power layout's settings (release 2.0), read after flow/settings.tcl: release 1.2's outline,
+# pad ring, pad order, floorplan, spare grid and stages, with the clock gates that synthesis put in.
+
+# The kit's latch-based clock gate with test enable is allowed in this layout alone; release 1.2's list
+# bars it, and only the MBIST gate's wrapper instances it there.
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells sg13g2_slgcp_1]
+
+# Every gate that synthesis made takes the shift enable on its test enable once the chains are stitched,
+# so that its registers shift in shift mode. Synthesis ties that pin low; the MBIST gate keeps its own.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_test_pin SCE
+
+# Release 1.2's last noise repairs name nets of its own netlist, which this layout does not have.
+set noise_repairs {}
