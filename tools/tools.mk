@@ -108,6 +108,7 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: [$(call unit_job_list,$(3))]" \
   "constants: {$(subst @,$(unit_job_space),$(call unit_job_list,$(addsuffix :@0,$(4))))}" \
+  $(EQUIVALENCE_KEYS) \
   "threads: 6" \
   "budget_wall_s: 600" \
   "trace_vcd: 'difference.vcd'" \
