@@ -212,12 +212,19 @@ $(VIEWS)/berneray_$(1).sdc: $(BUILD)/hash/views_sdc_$(1)_$(VIEW_STAGE)
 endef
 $(foreach mode,$(MODES),$(eval $(call view_sdc,$(mode))))
 
-# Sign-off of the routed chip, release 1.2 and Revision C: for each, the views, sign-off's whole run, then
-# the project's own checks and their planted faults. The own checks run even after a failed sign-off so
-# that both sets of results are seen, and any failure fails the target. An open verdict, with every miss
-# on the pending list, exits 0.
-.PHONY: signoff
-signoff: layout gds views revc-synth revc revc-gds revc-views
+# Sign-off of release 2.0, the low-power layout: its views, sign-off's whole run of its configuration and
+# the project's own checks with their planted faults, then release 1.2's and Revision C's layouts rebuilt
+# by the shared scripts and held to release 1.3's hashes. Every part runs even after another fails, so
+# that all results are seen, and any failure fails the target. An open verdict, with every miss on the
+# pending list, exits 0.
+.PHONY: signoff signoff-1.3
+signoff:
+	$(MAKE) lp-layout lp-gds lp-views
+	status=0; signoff run signoff/berneray_lp.toml || status=1; $(MAKE) -k lp-checks || status=1; \
+	  $(MAKE) release-1.3-layouts || status=1; exit $$status
+
+# Release 1.3's two whole configurations, release 1.2 and Revision C, each with its own checks
+signoff-1.3: layout gds views revc-synth revc revc-gds revc-views
 	status=0; signoff run signoff/berneray.toml || status=1; $(MAKE) -k own-checks own-tests || status=1; \
 	  signoff run signoff/berneray_c.toml || status=1; $(MAKE) -k revc-checks || status=1; exit $$status
 

@@ -95,6 +95,21 @@ if {$mode ne "shift"} {
         }
         lappend budgets [expr {$sum / $count - $gate_arrival}]
     }
+    set distances {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach gate $gates {
+        lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+        set farthest 0.0
+        foreach load [gated_clock_pins [get_pins [get_full_name $gate]/GCLK]] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+            set farthest [expr {max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+        }
+        lappend distances $farthest
+    }
+    set distances [lsort -real $distances]
+    puts $out [format "farthest register from its gate: median %.1f um, 90th percentile %.1f um, worst %.1f um" \
+        [lindex $distances [expr {[llength $distances] / 2}]] \
+        [lindex $distances [expr {[llength $distances] * 9 / 10}]] [lindex $distances end]]
     set budgets [lsort -real $budgets]
     set count [llength $budgets]
     puts $out [format "tree reaches the gate before its registers by %.3f to %.3f ns, median %.3f ns" \

@@ -49,7 +49,7 @@ LP_OWN := OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berner
   OWN_DATABASE=$(LP_BUILD)/eco/berneray.odb OWN_DEF=$(LP_BUILD)/eco/berneray.def \
   OWN_FLOORPLAN=$(LP_BUILD)/floorplan/berneray.odb OWN_CHAINS=$(LP_BUILD)/scan_chains.txt \
   OWN_GDS=$(LP_BUILD)/gds/berneray.gds OWN_SIGNOFF=build/signoff/berneray_lp OWN_DESIGN=build/revc/design.json \
-  CRC_NETLIST=build/views_lp/berneray.v CRC_BUILD=build/equivalence_crc_lp
+  CRC_NETLIST=build/views_lp/berneray.v CRC_BUILD=build/equivalence_crc_lp EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
 .PHONY: lp-own-checks lp-coupling lp-checks
 lp-own-checks:
 	$(MAKE) -k own-checks own-tests $(LP_OWN)
@@ -88,7 +88,7 @@ lp-ci-own: lp-place
 	$(MAKE) own-fourstate own-scan own-mbist own-spares $(LP_PLACED)
 	$(MAKE) own-tests-early $(LP_PLACED)
 	$(MAKE) equivalence-crc equivalence-crc-fault CRC_NETLIST=$(LP_BUILD)/place/berneray.v \
-	  CRC_BUILD=build/equivalence_crc_lp_placed
+	  CRC_BUILD=build/equivalence_crc_lp_placed EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
 
 # Enable and test-enable checks at every gate that synthesis made, each mode and corner, with the
 # router's extraction of the final database, and the tree's lead at each gate over its registers
@@ -102,3 +102,10 @@ lp-clock-gates:
 	    > $(LP_BUILD)/clock_gates/$$mode.$$corner.log 2>&1 || { tail -20 $(LP_BUILD)/clock_gates/$$mode.$$corner.log; exit 1; }; \
 	  cat $(LP_BUILD)/clock_gates/$$mode.$$corner.txt >> $(LP_BUILD)/clock_gates/report.txt; done; done
 	@cat $(LP_BUILD)/clock_gates/report.txt
+
+# layout picture for the README
+.PHONY: lp-picture
+lp-picture: doc/layout_low_power.png
+doc/layout_low_power.png: $(LP_BUILD)/eco/berneray.def flow/picture.tcl
+	FLOW_BUILD=$(LP_BUILD) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LP_BUILD)/picture.log 2>&1 || \
+	  { tail -20 $(LP_BUILD)/picture.log; exit 1; }

@@ -6,4 +6,6 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $::env(FLOW_BUILD)/eco/berneray.def
-save_image -width 640 doc/layout.png
+# the release 2.0 picture names its own file
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "doc/layout.png"}]
+save_image -width 640 $picture

@@ -14,13 +14,18 @@ def read_liberty(paths):
     outputs = defaultdict(set)
     reset_value = {}
     token = re.compile(r'\b(cell|pin)\s*\(\s*"?([^")]*)"?\s*\)|\bdirection\s*:\s*"?(\w+)'
-                       r'|\b(ff|latch|statetable)\s*\([^)]*\)\s*\{([^}]*)\}')
+                       r'|\b(ff|latch|statetable)\s*\([^)]*\)\s*\{([^}]*)\}|\b(clock_gating_integrated_cell)\b')
+    # An integrated clock gate holds a latch but belongs in the cut with the registers that it clocks:
+    # its enable cone is the unit's logic, which the checker reads as the registers' enable.
+    gates = set()
     for path in paths:
         cell = pin = None
         with open(path) as handle:
             for match in token.finditer(handle.read()):
-                kind, name, direction, state, body = match.groups()
-                if kind == 'cell':
+                kind, name, direction, state, body, gate = match.groups()
+                if gate and cell:
+                    gates.add(cell)
+                elif kind == 'cell':
                     cell, pin = name.strip(), None
                 elif kind == 'pin':
                     pin = name.strip()
@@ -30,6 +35,8 @@ def read_liberty(paths):
                     clear = re.search(r'\bclear\s*:', body) is not None
                     preset = re.search(r'\bpreset\s*:', body) is not None
                     reset_value[cell] = 0 if clear and not preset else 1 if preset and not clear else None
+    for cell in gates:
+        reset_value.pop(cell, None)
     return outputs, reset_value
 
 
