@@ -25,6 +25,7 @@ SYNTH_ORDER :=
 
 # LOW_POWER=1 runs these stages for the low-power layout (release 2.0) in its own build folder
 include flow/low_power.mk
+include flow/low_power_power.mk
 
 include tools/tools.mk
 include flow/own_checks.mk
@@ -43,7 +44,7 @@ all: flow
 
 # Release 2.0 has Revision C's RTL and locked testbench, so the bench runs once, on its configuration;
 # its layout runs through placement with the checks that need no routing.
-ci: model-test unit lp-function lp-place lp-check-floorplan lp-test-floorplan lp-equivalence lp-early lp-ci-own
+ci: model-test unit lp-function lp-gates lp-place lp-check-floorplan lp-test-floorplan lp-equivalence lp-early lp-ci-own
 
 # the project's own checks that run before routing, on the placed netlist, and their planted faults
 .PHONY: ci-own

@@ -65,7 +65,7 @@ lp-coupling:
 	  >> $(LP_BUILD)/eco/coupling/coupling.log 2>&1 || { tail -20 $(LP_BUILD)/eco/coupling/coupling.log; exit 1; }
 	@tail -1 $(LP_BUILD)/eco/coupling/coupling.log
 
-lp-checks: lp-own-checks lp-coupling lp-clock-gates
+lp-checks: lp-gates lp-own-checks lp-coupling lp-clock-gates
 
 # Release 1.2's and Revision C's routed DEFs and GDS, rebuilt by the shared scripts, against release 1.3's
 .PHONY: release-1.3-layouts
@@ -109,3 +109,10 @@ lp-picture: doc/layout_low_power.png
 doc/layout_low_power.png: $(LP_BUILD)/eco/berneray.def flow/picture.tcl
 	FLOW_BUILD=$(LP_BUILD) PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LP_BUILD)/picture.log 2>&1 || \
 	  { tail -20 $(LP_BUILD)/picture.log; exit 1; }
+
+# the gates that synthesis made, and the exceptions to the gating, none of them behind a gate
+.PHONY: lp-gates
+lp-gates: lp-synth
+	@mkdir -p $(LP_BUILD)/gates
+	python3 scripts/gate_report.py --netlist $(LP_BUILD)/synth/berneray.v --gating tools/clock_gating.tcl \
+	  --out $(LP_BUILD)/gates/report.txt
