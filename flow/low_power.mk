@@ -49,7 +49,7 @@ LP_OWN := OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berner
   OWN_DATABASE=$(LP_BUILD)/eco/berneray.odb OWN_DEF=$(LP_BUILD)/eco/berneray.def \
   OWN_FLOORPLAN=$(LP_BUILD)/floorplan/berneray.odb OWN_CHAINS=$(LP_BUILD)/scan_chains.txt \
   OWN_GDS=$(LP_BUILD)/gds/berneray.gds OWN_SIGNOFF=build/signoff/berneray_lp OWN_DESIGN=build/revc/design.json \
-  CRC_NETLIST=build/views_lp/berneray.v CRC_BUILD=build/equivalence_crc_lp EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
+  CRC_NETLIST=build/views_lp/berneray.v CRC_BUILD=build/equivalence_crc_lp CRC_CHANNEL=0 EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
 .PHONY: lp-own-checks lp-coupling lp-checks
 lp-own-checks:
 	$(MAKE) -k own-checks own-tests $(LP_OWN)
@@ -79,7 +79,8 @@ lp-function: revc-src
 	python3 -m pytest -q build/revc/src/tests/test_model_irq_cause.py
 	signoff run signoff/berneray_lp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/lp_function
 
-# the project's own checks that run on the placed netlist, and their planted faults
+# the project's own checks that run on the placed netlist, and their planted faults; the crc_good proof
+# takes channel 0, whose crc_good sign-off's rtl check leaves to random runs on the gated synthesis
 LP_PLACED := OWN_STAGE=place OWN=build/ownchecks_lp_place OWN_NETLIST=$(LP_BUILD)/place/berneray.v \
   OWN_DATABASE=$(LP_BUILD)/place/berneray.odb OWN_DEF=$(LP_BUILD)/place/berneray.def \
   OWN_FLOORPLAN=$(LP_BUILD)/floorplan/berneray.odb OWN_CHAINS=$(LP_BUILD)/scan_chains.txt \
@@ -88,7 +89,7 @@ lp-ci-own: lp-place
 	$(MAKE) own-fourstate own-scan own-mbist own-spares $(LP_PLACED)
 	$(MAKE) own-tests-early $(LP_PLACED)
 	$(MAKE) equivalence-crc equivalence-crc-fault CRC_NETLIST=$(LP_BUILD)/place/berneray.v \
-	  CRC_BUILD=build/equivalence_crc_lp_placed EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
+	  CRC_BUILD=build/equivalence_crc_lp_placed CRC_CHANNEL=0 EQUIVALENCE_KEYS='$(EQUIVALENCE_GATED_KEYS)'
 
 # Enable and test-enable checks at every gate that synthesis made, each mode and corner, with the
 # router's extraction of the final database, and the tree's lead at each gate over its registers

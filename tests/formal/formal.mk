@@ -140,28 +140,30 @@ $(eval $(call formal_atip,atip-check,,PASS))
 $(eval $(call formal_atip,atip-check-generator,atip_check_generator.patch,FAIL))
 $(eval $(call formal_atip,atip-check-feedback,atip_check_feedback.patch,FAIL))
 
-# Channel 2's ATIP framer, cut out of the routed netlist and proved against the RTL register by
-# register. crc_good is the register that the serial and the fixed check meet in. The cut's own
+# One channel's ATIP framer (CRC_CHANNEL, channel 2 by default: the one whose crc_good sign-off's rtl
+# check left to random runs on release 1.2), cut out of the routed netlist and proved against the RTL
+# register by register. crc_good is the register that the serial and the fixed check meet in. The cut's own
 # registers pair by name, and every other register that it reads becomes an input of the RTL name.
 # equivalence-crc-fault changes one gate of crc_good's own cone, and the checker must find a
 # difference at crc_good. CRC_BUILD can move the work folder, and the checker runs in its real path.
 CRC_BUILD ?= build/equivalence_crc
 CRC_NETLIST ?= build/views/berneray.v
 CRC_RTL := rtl/berneray_pkg.sv rtl/atip_crc.sv rtl/atip_crc_serial.sv rtl/atip_framer.sv
-CRC_FRAMER := u_core.u_wobble_2.u_framer
+CRC_CHANNEL ?= 2
+CRC_FRAMER := u_core.u_wobble_$(CRC_CHANNEL).u_framer
 CRC_REGISTERS := u_core.u_spi_regs
 CRC_CUT := tests/formal/cut_unit.py \
   --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --boundary-lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   --boundary-lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib \
   --boundary-lib flow/views/bondpad_70x70.lib \
-  --prefix $(CRC_FRAMER). --strip u_core.u_wobble_2. --top atip_framer_cut \
+  --prefix $(CRC_FRAMER). --strip u_core.u_wobble_$(CRC_CHANNEL). --top atip_framer_cut \
   --reference-unit atip_framer --reference-instance u_framer --unused scan_en \
   --input clk=u_pad_clk --input scan_en=u_pad_scan_en \
   --input rst_n=u_core.u_clock_reset.u_core_reset_sync.u_test_mux \
-  --input 'channel_reset=u_core.u_clock_reset.channel_soft_reset[2]' \
-  --input cell_valid=u_core.u_wobble_2.u_biphase.cell_valid \
-  --input cell_value=u_core.u_wobble_2.u_biphase.cell_value \
+  --input 'channel_reset=u_core.u_clock_reset.channel_soft_reset[$(CRC_CHANNEL)]' \
+  --input cell_valid=u_core.u_wobble_$(CRC_CHANNEL).u_biphase.cell_valid \
+  --input cell_value=u_core.u_wobble_$(CRC_CHANNEL).u_biphase.cell_value \
   --input custom=$(CRC_REGISTERS).atip_custom --input generator=$(CRC_REGISTERS).atip_generator \
   --input check_mask=$(CRC_REGISTERS).atip_check_mask --input sync_pattern=$(CRC_REGISTERS).atip_sync \
   --output frame_end=$(CRC_FRAMER).frame_end --output crc_good=$(CRC_FRAMER).crc_good \
