@@ -60,6 +60,19 @@ foreach repair $noise_repairs {
     puts "noise repair: $name $change"
 }
 
+# Static test inputs that a layout's settings name are constant in every mode seen here, and the
+# placement estimate gives their nets no wire, so their fan-out gets no slew repair before this stage,
+# while sign-off judges its slews all the same. On the extracted wires that fan-out is repaired once
+# with those inputs free, with a margin for sign-off's maximum RC.
+if {[info exists static_test_inputs]} {
+    foreach mode $scene_modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $static_test_inputs]
+    }
+    repair_design -slew_margin $static_slew_margin
+    read_constraints_after_tree
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 

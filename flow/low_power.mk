@@ -54,14 +54,16 @@ LP_OWN := OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berner
 lp-own-checks:
 	$(MAKE) -k own-checks own-tests $(LP_OWN)
 
-# the coupling stage's noise bound on the final database, with the router's extraction
+# The coupling stage's noise bound on the final database, with the router's extraction: every net over
+# it at a corner is run in ngspice, and the check passes if none stays over its receiver's threshold.
+LP_COUPLING_REFINE ?= 400
 lp-coupling:
 	@mkdir -p $(LP_BUILD)/eco/coupling
 	FLOW_BUILD=$(LP_BUILD) FLOW_SETTINGS=flow/settings_lp.tcl COUPLING_STAGE=eco $(LAYOUT) flow/coupling.tcl \
 	  > $(LP_BUILD)/eco/coupling/coupling.log 2>&1 || { tail -20 $(LP_BUILD)/eco/coupling/coupling.log; exit 1; }
 	python3 scripts/crosstalk_noise.py --parasitics $(LP_BUILD)/eco/coupling --layout "$(LAYOUT)" \
-	  --database $(LP_BUILD)/eco/berneray.odb --refine 0 --threads 4 --build $(LP_BUILD)/eco/coupling/work \
-	  --out $(LP_BUILD)/eco/coupling/noise --victims $(LP_BUILD)/eco/coupling/victims.txt \
+	  --database $(LP_BUILD)/eco/berneray.odb --refine $(LP_COUPLING_REFINE) --threads 4 \
+	  --build $(LP_BUILD)/eco/coupling/work --out $(LP_BUILD)/eco/coupling/noise \
 	  >> $(LP_BUILD)/eco/coupling/coupling.log 2>&1 || { tail -20 $(LP_BUILD)/eco/coupling/coupling.log; exit 1; }
 	@tail -1 $(LP_BUILD)/eco/coupling/coupling.log
 

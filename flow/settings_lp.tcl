@@ -12,3 +12,9 @@ set clock_gate_test_pin SCE
 
 # Release 1.2's last noise repairs name nets of its own netlist, which this layout does not have.
 set noise_repairs {}
+
+# test_mode is held at 0 in func and mbist and at 1 in shift, so no mode times its fan-out. An inverter
+# that synthesis built behind it, for this layout's gating, drove 0.35 pF of routed wire to the scan
+# gates and clock muxes at 2.57 ns of slew against the limit of 2.507 ns at sign-off.
+set static_test_inputs {test_mode}
+set static_slew_margin 20
