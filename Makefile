@@ -219,10 +219,16 @@ $(foreach mode,$(MODES),$(eval $(call view_sdc,$(mode))))
 # that all results are seen, and any failure fails the target. An open verdict, with every miss on the
 # pending list, exits 0.
 .PHONY: signoff signoff-1.3
+# The two builds are independent and run side by side, and so do sign-off and the own checks that need
+# the layout alone.
 signoff:
-	$(MAKE) lp-layout lp-gds lp-views
-	status=0; signoff run signoff/berneray_lp.toml || status=1; $(MAKE) -k lp-checks || status=1; \
-	  $(MAKE) release-1.3-layouts || status=1; exit $$status
+	$(MAKE) -j3 lp-build release-1.3-builds
+	status=0; mkdir -p build/signoff; \
+	  { signoff run signoff/berneray_lp.toml > build/signoff/berneray_lp.log 2>&1; echo $$? > build/signoff/berneray_lp.status; } & \
+	  $(MAKE) -k lp-layout-checks || status=1; wait; cat build/signoff/berneray_lp.log; \
+	  [ "$$(cat build/signoff/berneray_lp.status)" = 0 ] || status=1; \
+	  $(MAKE) -k lp-signoff-checks || status=1; \
+	  python3 scripts/layout_hash.py --check flow/release_1_3.sha256 || status=1; exit $$status
 
 # Release 1.3's two whole configurations, release 1.2 and Revision C, each with its own checks
 signoff-1.3: layout gds views revc-synth revc revc-gds revc-views

@@ -51,8 +51,9 @@ own-clocks:
 
 # each check fails on its planted faults; the clock and crosstalk delay tests need a routed layout, the others
 # run from placement on
-.PHONY: own-tests-early
-own-tests: own-tests-early
+.PHONY: own-tests-early own-tests-late
+own-tests: own-tests-early own-tests-late
+own-tests-late:
 	python3 tests/own/test_signoff_clocks.py --layout "$(LAYOUT)" --routed $(OWN_DATABASE) \
 	  --floorplan $(OWN_FLOORPLAN) --out $(OWN)/tests/clocks
 	python3 tests/own/test_crosstalk_delay.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) \
