@@ -21,15 +21,39 @@ set file [open $coupling_folder/victims.txt]
 set victims [split [string trim [read $file]] "\n"]
 close $file
 set buffered 0
+set long_victims {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach line $victims {
     set net [get_nets -quiet [lindex [split $line "\t"] 0]]
     if {[llength $net] != 1} {
         error "noise round: no net [lindex [split $line "\t"] 0] in the routed database"
     }
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {[info exists noise_split_length] && $wire ne "NULL" && [$wire getLength] > $noise_split_length * $dbu} {
+        lappend long_victims [get_full_name $net]
+    }
     insert_buffer -net $net -buffer_cell $noise_buffer_cell -buffer_name noise -net_name noise
     incr buffered
 }
 puts "noise round: $buffered nets buffered with $noise_buffer_cell"
+
+# A layout's settings may give a length above which a victim's routed wire is too long for one strong
+# driver: such a net gets a second buffer at the middle of its loads as well, as a split below does.
+foreach name $long_victims {
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_inst [get_property $load instance]] getLocation] load_x load_y
+        set x [expr {$x + double($load_x) / $dbu / [llength $loads]}]
+        set y [expr {$y + double($load_y) / $dbu / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell $noise_buffer_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name noise_split -net_name noise_split
+}
+if {[info exists noise_split_length]} {
+    puts "noise round: [llength $long_victims] nets over $noise_split_length um split at the middle of their loads"
+}
 
 # Last noise repairs, each on a net whose driver must still be the cell that was measured. A split
 # puts a second strong buffer at the middle of the net's loads, so that the long run to them is cut

@@ -49,7 +49,7 @@ lp-early: lp-place
 	signoff run signoff/berneray_lp.toml --early $(LP_BUILD)/place/berneray.def --out build/signoff/berneray_lp_early
 
 # The project's own checks on the low-power layout
-LP_OWN := OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berneray.v \
+LP_OWN = OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berneray.v \
   OWN_DATABASE=$(LP_BUILD)/eco/berneray.odb OWN_DEF=$(LP_BUILD)/eco/berneray.def \
   OWN_FLOORPLAN=$(LP_BUILD)/floorplan/berneray.odb OWN_CHAINS=$(LP_BUILD)/scan_chains.txt \
   OWN_GDS=$(LP_BUILD)/gds/berneray.gds OWN_SIGNOFF=build/signoff/berneray_lp OWN_DESIGN=build/revc/design.json \

@@ -18,3 +18,8 @@ set noise_repairs {}
 # gates and clock muxes at 2.57 ns of slew against the limit of 2.507 ns at sign-off.
 set static_test_inputs {test_mode}
 set static_slew_margin 20
+
+# The noise round's buffer alone left four victims over their threshold in ngspice on sign-off's
+# parasitics, all among the longest (1,150 to 1,450 um of routed wire, BIST nets of the SRAMs across
+# the band), so every victim over 1,000 um also gets a buffer at the middle of its loads.
+set noise_split_length 1000
