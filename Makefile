@@ -220,7 +220,7 @@ $(foreach mode,$(MODES),$(eval $(call view_sdc,$(mode))))
 # pending list, exits 0.
 .PHONY: signoff signoff-1.3
 # The two builds are independent and run side by side, and so do sign-off and the own checks that need
-# the layout alone.
+# the layout alone, the coupling stage's bound on release 1.2's layout among them.
 signoff:
 	$(MAKE) -j3 lp-build release-1.3-builds
 	status=0; mkdir -p build/signoff; \

@@ -48,8 +48,11 @@ lp-build:
 lp-early: lp-place
 	signoff run signoff/berneray_lp.toml --early $(LP_BUILD)/place/berneray.def --out build/signoff/berneray_lp_early
 
-# The project's own checks on the low-power layout
-LP_OWN = OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NETLIST=build/views_lp/berneray.v \
+# The project's own checks on the low-power layout. Its noise check runs in ngspice up to 30 nets a corner
+# over the linear bound, where release 1.2's layout needed 10: the noise round's split buffers leave 9 to
+# 11 nets a corner just over it.
+LP_NOISE_REFINE := 30
+LP_OWN = OWN_STAGE=eco OWN=build/ownchecks_lp OWN_NOISE_REFINE=$(LP_NOISE_REFINE) OWN_NETLIST=build/views_lp/berneray.v \
   OWN_DATABASE=$(LP_BUILD)/eco/berneray.odb OWN_DEF=$(LP_BUILD)/eco/berneray.def \
   OWN_FLOORPLAN=$(LP_BUILD)/floorplan/berneray.odb OWN_CHAINS=$(LP_BUILD)/scan_chains.txt \
   OWN_GDS=$(LP_BUILD)/gds/berneray.gds OWN_SIGNOFF=build/signoff/berneray_lp OWN_DESIGN=build/revc/design.json \
@@ -94,10 +97,9 @@ $(R12_REFINED)/noise/crosstalk_noise.txt: $(BUILD)/eco_def/coupling/victims.txt
 
 lp-checks: lp-layout-checks lp-signoff-checks
 
-# Release 1.2's and Revision C's routed DEFs and GDS, rebuilt by the shared scripts, against release 1.3's,
-# and the coupling stage's bound on release 1.2's layout that the new layout is compared with
+# Release 1.2's and Revision C's routed DEFs and GDS, rebuilt by the shared scripts, against release 1.3's
 .PHONY: release-1.3-layouts release-1.3-builds
-release-1.3-builds: layout gds revc revc-gds $(R12_REFINED)/noise/crosstalk_noise.txt
+release-1.3-builds: layout gds revc revc-gds
 release-1.3-layouts: release-1.3-builds
 	python3 scripts/layout_hash.py --check flow/release_1_3.sha256
 
