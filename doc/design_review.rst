@@ -451,3 +451,127 @@ the fix and the test or run that covers it.
        (``runs/revision_c_1.rst``), and ``make own-crosstalk-delay`` on
        the ECO layout with both ends listed.
      - run passes (refined +0.1715 and +0.1767 ns, no ``buf_4`` needed)
+
+Release 2.0
+-----------
+
+Release 2.0 (Revision C's RTL laid out anew with clock gates from
+synthesis, in release 1.0's outline and pad ring) was reviewed in the same
+way before its layout work. The enable paths showed no fault, since their
+budget closes against release 1.3's +1.444 ns of setup slack. The faults
+were in the constraints, the make structure, the power estimate and the
+synthesis mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 24 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The new modes read Revision C's added constraints file, whose five
+       spare-flop D pins are unused in the new layout, where the mask bits
+       are flops inside ``spi_regs``. Sign-off's sdc and exceptions items
+       then fail on a constraint that matches no path. Gating the register
+       file would also move part of the ``spi_sclk`` crossing onto the
+       gates' enable pins (a write's enable is the synchronized strobe and
+       the held address), outside the pin list ``u_core.u_spi_regs.*/D``
+       of the register file's bound, so that path would be timed between
+       unrelated clocks, hold included.
+     - high
+     - The new modes read release 1.2's constraints files alone. The
+       register file stays ungated, because synthesis keeps the
+       multiplexer of an enable that lies on an exception path, so release
+       1.2's bound still covers the whole crossing and no constraint is
+       added. The exception counts are set from sign-off on the new layout.
+     - The first gated synthesis record (``runs/low_power_1.rst``).
+       Sign-off's sdc, constrained, crossings and exceptions checks on the
+       release 2.0 configuration (``signoff/berneray_lp.toml``), and the
+       specification's exception table and counts against sign-off's.
+     - run passes: register file left ungated by synthesis, no constraint
+       added; sdc, constrained, crossings and exceptions checks pass on
+       both layouts' sign-off (17 exceptions, 1,300 excepted endpoints,
+       record run at commit 109691d), as the specification's table gives
+   * - D2
+     - With ``make signoff`` running only the new configuration, a shared
+       script changed behind a variable could move a via in release 1.2's
+       rebuilt DEF, and neither ``make signoff`` nor CI would see it. CI
+       would also run the same bench twice and leave out the gated
+       synthesis, its equivalence and the early sign-off.
+     - medium
+     - ``make signoff`` builds release 2.0 and runs its configuration and
+       own checks, then rebuilds release 1.2's and Revision C's routed DEFs
+       and GDS and fails unless each equals its hash from release 1.3 (the
+       GDS with its dates zeroed). ``make signoff-1.3`` runs release 1.3's
+       two whole configurations. CI runs the bench once, on release 2.0's
+       configuration, and adds the gate report, the new layout's flow
+       through global placement with its floorplan check, equivalence of
+       the gated netlist, the early sign-off and the own checks on the
+       placed netlist.
+     - ``make release-1.3-layouts``, part of ``make signoff``, against
+       ``flow/release_1_3.sha256``. CI's log.
+     - the working build's rebuild after the shared scripts changed gave
+       4 of 4 layouts equal (``make release-1.3-layouts``)
+   * - D3
+     - The plan's estimate of 20 to 24 mW had no basis. Only a flop's
+       clock power is saved while it is gated (about 13.6 mW of the enable
+       flops' 16.5 mW at release 1.3's 3.25 uW floor, where the kit's
+       passive clock energy alone gives 9.1 mW), and at most the leaf share
+       of the tree's 8.40 mW. The 26 mW goal needs gated registers idle in
+       about 60% of cycles on the busiest workload, which nobody had
+       measured.
+     - medium
+     - The estimate is corrected from the measured floor. Sign-off gives a
+       flop that never changes 4.29 uW, and 3.25 uW is the tenth
+       percentile of the enable flops, which toggle. Each gate's idle
+       fraction is measured on the peak workload before any layout, and
+       the core power is predicted from it and release 1.3's power per
+       instance.
+     - ``make lp-power-estimate`` and its record (``runs/low_power_1.rst``).
+       Sign-off's power figure and the core power goal (26.0 mW) on the
+       release 2.0 configuration.
+     - run passes: idle at 0.895 of the edges by bits, 21.9 mW predicted
+       (20.97 to 24.69 mW); sign-off measured 22.73 mW of core power on
+       the new layout (34.17 mW with the pads), and the goal item passed
+       (record run at commit 109691d, ``runs/low_power_1.rst``)
+   * - D4
+     - Under a power weight synthesis does not hold the planned 4 to 32
+       bits a gate. It may put larger sets behind one gate with a tree,
+       merge small sets, and gate counters on their carries and registers
+       whose data equal what they hold, which reaches synchronizer stages
+       unless they are excepted. A 32-bit group at the fanout limit of 8 is
+       a gate and four ``buf_4`` (about 0.5 ns at slow), not 0.2 to 0.4 ns.
+       The gate cell is also on the kit's and the project's lists of cells
+       not to use, so naming it is an error until the new layout lifts that.
+     - low
+     - Synthesis gates register enables alone, with no power weight, and
+       4 to 8 bits a gate, so no gate needs a tree of its own. The
+       ``spi_sclk`` domain, the clock and reset unit, the request
+       synchronizers, the ``clk_io`` pad registers and the MBIST registers
+       are named exceptions, and the cell wrappers instance cells that are
+       not gated. Enable paths are timed with a 0.6 ns clock-gating margin.
+       The gate cell is allowed in the new layout's own settings only.
+     - The first gated synthesis record with mode, options, gates, bits per
+       gate and exceptions (``runs/low_power_1.rst``). ``make lp-gates``
+       lists each exception's registers and fails if one sits behind a
+       gate. ``make lp-clock-gates`` reports the enable budget and the
+       enable paths' timing on the routed layout (``flow/clock_gates.tcl``).
+     - run passes: 457 gates of 4 to 8 bits, ``make lp-gates`` passes and
+       fails on a list that excepts the slot timer; on the routed layout
+       the tree reaches a gate 0.260 to 0.437 ns before its registers at
+       slow, and enable setup and hold keep +5.357 and +0.192 ns at worst
+   * - D5
+     - The plan gave 53.27% as release 1.0's starting utilization. Release
+       1.0 started at 51.96%, and 53.27% is that of releases 1.1 to 1.3,
+       with the spares.
+     - low
+     - The figure is given to releases 1.1 to 1.3, and release 2.0's
+       utilization is recorded against it.
+     - The floorplan stage of the new layout (``make lp-layout``), against
+       release 1.3's.
+     - 51.85% against 53.27%; the plan's estimate of about 50.6% is
+       corrected to it in the specification

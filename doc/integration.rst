@@ -18,6 +18,10 @@ release 1.2 release run (``runs/release_1_2.rst``), ``make signoff`` from a
 clean checkout of the release commit 8069da3. Where a figure is that of
 release 1.1's layout (``runs/release_1_1.rst``), the text says so.
 
+Release 2.0 is Revision C laid out anew with clock gates, in the same die,
+pad ring and pad order. Everything here holds for it too, apart from what
+the section Release 2.0 below says.
+
 Supplies
 --------
 
@@ -977,6 +981,223 @@ release 1.2.
      - Metal1 to Metal5 and Via1 to Via4 (table above)
      - tag ``release-1.3``
      - ``runs/release_1_3.rst``
+
+Release 2.0
+-----------
+
+Release 2.0 is Revision C laid out anew with clock gates that synthesis
+puts on the register enables, for lower power (the specification, Release
+2.0 implementation). It drops into release 1.3's place. The die has release
+1.3's outline of 2,234 um by 2,234 um, its pad ring and its pad order, so
+release 1.3's package, bond diagram and board take it unchanged. The
+function and every register are Revision C's, and ``REVISION`` reads 0x03
+as on release 1.3, so software sees no difference, and the two parts are
+told apart by their marking. Every mask changes, the base layers included,
+because the cells are placed anew. Wafers held for release 1.3 therefore
+cannot be finished as release 2.0.
+
+The supply figures under Supplies at 1.25 times peak power are Revision
+B's. For release 2.0 the core power at the peak workload is predicted at
+21.9 mW (20.97 to 24.69 mW), against 34.47 mW for release 1.3, from each
+gate's idle fraction on that workload and release 1.3's power per instance
+(``runs/low_power_1.rst``). On the new layout sign-off measured 22.73 mW
+of core power and 34.17 mW in all, with a static drop of 0.166% (VSS).
+At 1.25 times that power the project's current check puts 23.68 mA on
+each supply net through its 6 pads, and the worst wire at 12.8% of its
+DC limit (Metal1), against 11.6% on release 1.3 (record run at commit
+109691d).
+
+Clock gates
+~~~~~~~~~~~
+
+Of the chip's 5,526 register bits, 3,189 on ``clk`` take their clock
+through one of 457 gates (``sg13g2_slgcp_1``, the kit's latch gate with test enable).
+On the layout each gate drives one buffer of the tree, which drives
+its registers. A gate opens at the edges where its registers' enable is
+on, and the tree reaches it earlier than the registers, so its enable path
+has that much less time than a D path. No register on ``clk_io`` or
+``spi_sclk`` is gated, nor the synchronizers, the register file or the
+MBIST unit, whose registers stay behind the MBIST unit's own gate.
+
+``scan_en`` drives the test enable of every gate. In shift mode every gate
+is therefore open and every register shifts, as on release 1.3. In capture,
+with ``scan_en`` at 0, a gated register loads only while its enable is on,
+as the RTL says, so the test program's patterns must come from release
+2.0's final netlist with its gates, not from release 1.3's. The stitch
+places the chains anew for that netlist, which has 5,614 scan flops (the
+5,526 registers and the 88 spare flops), and the test program takes chain
+lengths and order from its chain list.
+
+``make lp-clock-gates`` times the enable and test-enable pins of every gate
+in each mode and corner, with the router's extraction of the routed layout,
+and reports how much earlier the tree reaches each gate than its
+registers. On release 2.0's layout the checks were met in every mode
+and corner:
+
+.. list-table:: Worst slack at the 457 gates, in ns
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Modes
+     - Corner
+     - Enable setup
+     - Enable hold
+     - Test enable setup
+     - Test enable hold
+   * - func, mbist
+     - slow
+     - +5.357
+     - +0.533
+     - untimed
+     - untimed
+   * - func, mbist
+     - typical
+     - +6.950
+     - +0.311
+     - untimed
+     - untimed
+   * - func, mbist
+     - fast
+     - +7.856
+     - +0.192
+     - untimed
+     - untimed
+   * - shift
+     - slow
+     - +35.356
+     - +0.533
+     - +24.309
+     - +0.709
+   * - shift
+     - typical
+     - +36.950
+     - +0.311
+     - +26.000
+     - +0.413
+   * - shift
+     - fast
+     - +37.856
+     - +0.192
+     - +27.001
+     - +0.252
+
+The test enables are untimed in func and mbist, where ``scan_en`` is held
+at 0. The tree reaches a gate 0.260 to 0.437 ns before its registers at the
+slow corner (median 0.300 ns), 0.160 to 0.280 ns at the typical corner and
+0.110 to 0.187 ns at the fast one, which is within the 0.6 ns margin that
+synthesis kept for the enable paths. A gate's farthest register lies
+36.7 um from it at the median and 357.7 um at worst.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-views`` builds release 2.0's hand-off views into
+``build/views_lp/`` from its routed layout, with the same make structure as
+release 1.2's views (Hand-off views above), and ``make signoff`` builds
+them. Each timing model is written by a session that loads its own corner
+alone, as for release 1.2. The SDC files are release 1.2's constraints
+files as they stand, without Revision C's added file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Deliverable
+     - Make target
+     - File under ``build/``
+   * - GDS of the chip with seal ring, fill, pads and SRAMs
+     - ``lp-gds``
+     - ``lp/gds/berneray.gds``, copied by ``lp-views`` to
+       ``views_lp/berneray.gds``
+   * - Abstract LEF, 2,234 um by 2,234 um, class BLOCK, 52 pins on the
+       bond pads' TopMetal2, as release 1.3's
+     - ``lp-views``
+     - ``views_lp/berneray.lef``
+   * - Liberty, func mode, one per corner
+     - ``lp-views``
+     - ``views_lp/berneray_slow_1p08V_125C.lib``,
+       ``views_lp/berneray_typ_1p20V_25C.lib``,
+       ``views_lp/berneray_fast_1p32V_m40C.lib``
+   * - Liberty, shift mode, one per corner
+     - ``lp-views``
+     - ``views_lp/berneray_shift_slow_1p08V_125C.lib``,
+       ``views_lp/berneray_shift_typ_1p20V_25C.lib``,
+       ``views_lp/berneray_shift_fast_1p32V_m40C.lib``
+   * - Final netlist
+     - ``lp-views``
+     - ``views_lp/berneray.v`` (without the ring's corners and fillers),
+       ``views_lp/berneray_full.v`` (every cell)
+   * - SPEF, one per corner
+     - ``lp-views``
+     - ``views_lp/berneray_slow_1p08V_125C.spef``,
+       ``views_lp/berneray_typ_1p20V_25C.spef``,
+       ``views_lp/berneray_fast_1p32V_m40C.spef``
+   * - SDC, one per mode
+     - ``lp-views``
+     - ``views_lp/berneray_func.sdc``, ``views_lp/berneray_shift.sdc``,
+       ``views_lp/berneray_mbist.sdc``
+
+``build/views_lp/`` also holds two folders that are not deliverables.
+``logs/`` keeps the view stage's logs, with the check of every model's
+output arcs against the chip. ``timing/`` keeps, for each mode and corner,
+the constraints that the model session read (the mode's files without
+their driving cells) and the settings that the session wrote, to which the
+stage holds the model.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures come from its release run (``runs/release_1_3.rst``).
+Release 2.0's gate counts and predicted power come from its record
+(``runs/low_power_1.rst``), its utilization from the floorplan stage of its
+layout, and its clock-gate checks from ``make lp-clock-gates`` on its first
+layout. Its sign-off figures come from the working build's record run
+of its second layout at commit 109691d (``runs/low_power_1.rst``), and
+the release run repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (Revision C)
+     - Release 2.0
+   * - Clock gates
+     - the MBIST gate alone
+     - 457 more, for 3,189 of 5,526 register bits
+   * - Starting utilization
+     - 53.27%
+     - 51.85%
+   * - Setup slack, worst mode (slow)
+     - +1.4437 ns
+     - +1.3078 ns
+   * - Hold slack, worst mode (fast)
+     - +0.0818 ns
+     - +0.0889 ns
+   * - Clock-gate checks, every mode and corner
+     - -
+     - met (Clock gates above)
+   * - Core power at the peak workload (typical), goal at most 26.0 mW
+     - 34.47 mW
+     - 22.73 mW (21.9 mW predicted before layout)
+   * - Power at the peak workload (typical)
+     - 45.91 mW
+     - 34.17 mW
+   * - Static drop at the peak workload (VSS)
+     - 0.236%
+     - 0.166%
+   * - Signal wire
+     - 1,863 mm
+     - 1,787 mm
+   * - Exceptions, excepted endpoints
+     - 19, 1,308
+     - 17, 1,300
+   * - DRC (863 rules with the kit's extra rules), LVS
+     - no marker, clean
+     - no marker, clean
+
+The routing check's layer bar has a pending row for release 2.0's
+configuration, for the same reason as on releases 1.0 to 1.3 (Not signed
+off yet below), and the project's signal-layer check stands in for it.
 
 Not signed off yet
 ------------------

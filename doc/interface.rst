@@ -6,9 +6,12 @@ Berneray-CIRC: its ports and pads, the host bus, the SPI port and the
 registers behind it, and the outcome wherever two requests can meet. The
 design behind it is given in the Berneray-CIRC specification.
 
-Releases 1.1 and 1.2 are Revision B, and release 1.3 is Revision C.
-Revision C differs only in its ``REVISION`` value and in the interrupt
-cause mask at 0x0E, and everything else here holds for both.
+Releases 1.1 and 1.2 are Revision B, and releases 1.3 and 2.0 are Revision
+C. Revision C differs only in its ``REVISION`` value and in the interrupt
+cause mask at 0x0E, and everything else here holds for both. Release 2.0 is
+a new layout of Revision C with clock gates, and every port, pad and
+register behaves as in release 1.3. The two parts are told apart by their
+marking.
 
 Ports
 -----
@@ -408,7 +411,7 @@ below.
      - R
      - 0x02 (B), 0x03 (C)
      - constant, the revision: 0x02 on Revision B (releases 1.1 and 1.2),
-       0x03 on Revision C (release 1.3). Release 1.0 reads 0x00 here
+       0x03 on Revision C (releases 1.3 and 2.0). Release 1.0 reads 0x00 here
    * - 0x0E
      - ``IRQ_CAUSE_ENABLE`` (Revision C)
      - RW

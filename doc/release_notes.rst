@@ -18,6 +18,134 @@ release-1.2  8069da36b726f87a709c3378146ef2ef519b0837  2026-12-26  Revision B wi
 release-1.3  26c97e3946d2e30eb1f005440f3526903e9b1c2e  2026-12-26  Revision C, interrupt cause mask in metal alone
 ===========  ========================================  ==========  ====================================================
 
+Release 2.0
+-----------
+
+Release 2.0 is the low-power layout of Revision C. Its RTL, registers and
+testbench are Revision C's, unchanged, and synthesis puts clock gates on
+the register enables, 457 gates for 3,189 of the 5,526 register bits. The
+chip is laid out anew in release 1.0's outline, pad ring, pad order and
+floorplan, with release 1.2's spare grid, so it drops into release 1.3's
+package, bond diagram and board. Every mask changes. The specification
+(Release 2.0 implementation) describes the gates, and the gated synthesis,
+the checks before layout and the predicted power are recorded in
+``runs/low_power_1.rst``.
+
+The chip is **not signed off**. Sign-off of the new configuration ends
+OPEN on the routing check's layer bar alone, which has a pending row as
+for releases 1.0 to 1.3.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis puts a gate on each register enable of ``clk`` that at least
+  4 bits share and that lies on no timing exception, at most 8 bits to a
+  gate, with the kit's latch gate ``sg13g2_slgcp_1``. It uses the enables
+  alone, with no power weight, so the gates follow from the RTL and the
+  constraints. The ``spi_sclk``
+  domain, the clock and reset unit, the request synchronizers, the
+  ``clk_io`` registers at the pads and the MBIST unit are excepted, and the
+  register file stays ungated because its enables lie under the
+  ``spi_sclk`` bound.
+- The scan stitch joins every gate's test enable to ``scan_en``, so every
+  register shifts in shift mode. The chains are stitched anew and hold
+  5,614 flops.
+- Synthesis reads one added file of constraints, which lets the registers'
+  clears count as timed so that the enables can be gated. The layout and
+  sign-off read release 1.2's constraints files, without Revision C's
+  added file.
+- The gated synthesis has 31,565 cells against 36,519 in release 1.2's, and
+  the starting utilization falls from 53.27% to 51.85%.
+- ``make signoff`` builds release 2.0 and runs its configuration and own
+  checks, then rebuilds release 1.2's and Revision C's layouts and holds
+  them to release 1.3's hashes. ``make signoff-1.3`` runs release 1.3's two
+  configurations. CI runs the bench once, on release 2.0's configuration,
+  and the new layout through global placement.
+
+Unchanged: the function, every register and ``REVISION`` (0x03), the
+testbench, the outline of 2,234 um by 2,234 um, the pad ring and pad order,
+the LEF pins, the spare grid of 44 groups (none used) and the MBIST unit
+with its own gate.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Release 2.0 replaces release 1.3 in the same package, bond diagram and
+board. Software sees the same chip, ``REVISION`` included, and the parts
+are told apart by their marking. The test program needs new scan patterns
+and a new chain list from release 2.0's final netlist, because the chains
+are stitched anew and a gated register captures only while its enable is
+on. Wafers held for release 1.3 cannot be finished as release 2.0, since
+the base layers change too. The integration notes (Release 2.0) give the
+hand-off views and the timing of the gates.
+
+Results
+~~~~~~~
+
+The gate counts, checks before layout and predicted power come from
+``runs/low_power_1.rst``, the utilization from the floorplan stage of the
+layout, the clock-gate checks from ``make lp-clock-gates``, and the rest
+from sign-off's record run of the second layout at commit 109691d and the
+project's own checks on it.
+
+=========================================  ==============================
+check                                      result
+=========================================  ==============================
+clock gates                                457, for 3,189 of 5,526
+                                           register bits, 4 to 8 bits a
+                                           gate
+cells after synthesis                      31,565 (36,519 in release 1.2)
+starting utilization                       51.85% (53.27% in release 1.3)
+equivalence with the RTL, placed netlist   proved, gates read as enables
+sign-off's rtl check, gated synthesis      every register proved but
+                                           channel 0's ``crc_good``, which
+                                           the project proves on its framer
+scan shift on the placed netlist           pass, every test enable on
+                                           ``scan_en``
+gated bits idle at the peak workload       0.895 of the edges
+core power at the peak workload            21.9 mW predicted (20.97 to
+                                           24.69), goal at most 26.0 mW
+clock-gate checks, second layout           met in every mode and corner,
+                                           worst enable setup +5.357 ns
+                                           and hold +0.192 ns
+setup slack, worst mode (slow, 5% OCV)     +1.3078 ns
+hold slack, worst mode (fast)              +0.0889 ns
+power at the peak workload (typical)       34.17 mW, 22.73 mW in the core
+static drop at the peak workload           0.166% (VSS)
+current density at 1.25 times peak         worst 12.8% of the limit
+DRC, LVS                                   clean
+stricter antenna deck                      no marker
+=========================================  ==============================
+
+Known issues
+~~~~~~~~~~~~
+
+- The routing check's layer bar counts the 48 signal port pins on the bond
+  pads' TopMetal2 as nets above the signal layers. Release 2.0's
+  configuration has the same pending row as releases 1.0 to 1.3, and the
+  project's own layer check stands in.
+- Ten gates (62 bits) never close: the two halves of each wobble PLL's
+  ``half_count`` and of the slot timer's ``round_cycle``. These counters
+  step every cycle, although their upper bits hold at 0.97 to 0.99 of the
+  edges, so the gates cost their own power and save none.
+- The output multiplexer's ``middle_*`` registers are open at every second
+  edge, while their values hold at 0.96 to 0.98 of the edges. The
+  multiplexer's gated bits are idle at 0.749 of the edges, against 0.977 at
+  which they hold.
+- The power figure is a prediction from release 1.3's layout and activity
+  at the typical corner, with idle fractions measured at zero delay. It
+  leaves out the new tree's balancing of gated and ungated leaves, new hold
+  buffers, other placement and wiring, and sign-off's state-dependent clock
+  energy of a flop at the open edges. If the tree kept all of its 8.40 mW,
+  the prediction would be 24.8 mW, and with the 3.25 uW register floor as
+  well 26.2 mW, over the goal.
+- The idle fractions and the power figure come from the same workload, the
+  peak one. No other workload was measured.
+- Sign-off's rtl check leaves channel 0's ``crc_good`` to random runs on
+  the gated synthesis (channel 2's on release 1.2). The project's proof on
+  the framer cut out of the placed netlist proves it, with its planted
+  fault caught.
+
 Release 1.3
 -----------
 

@@ -17,9 +17,12 @@ Berneray-CIRC interface, and the findings of the plan review in the
 Berneray-CIRC design review.
 
 Releases 1.1 and 1.2 are Revision B of the chip, and release 1.3 is
-Revision C, which adds a mask of interrupt causes made in metal alone. The
-specification covers both, and wherever they differ the text names the
-revision that a statement holds for (Revisions, at the end).
+Revision C, which adds a mask of interrupt causes made in metal alone.
+Release 2.0 is the low-power layout of Revision C, the same RTL laid out
+anew with clock gates that synthesis puts on the register enables (Release
+2.0 implementation). The specification covers all of them, and wherever
+they differ the text names the revision or release that a statement holds
+for (Revisions, at the end).
 
 Data flow
 ---------
@@ -912,7 +915,7 @@ writes 0x24 and is no longer woken by every ATIP CRC error of a worn disc.
    * - 0x0D
      - ``REVISION``
      - reads 0x02
-     - reads 0x03
+     - reads 0x03, in releases 1.3 and 2.0
    * - 0x0E
      - ``IRQ_CAUSE_ENABLE``
      - unused, reads 0 and ignores writes
@@ -932,6 +935,11 @@ The mask is reset by ``rst_n`` alone, and a channel soft reset or mbist
 leaves it as it is. At its reset value every cause is enabled, and
 Revision C then behaves as release 1.2 apart from the two registers in the
 table.
+
+Release 2.0 reads ``REVISION`` as 0x03 too, because every register behaves
+as in Revision C. Its clock gates change when a register is clocked, not
+what it holds, so software sees no difference from release 1.3, and the
+two parts are told apart by their marking (Revisions).
 
 ``irq`` is registered on ``clk_io``. A sticky bit that is set at a ``clk``
 edge raises ``irq`` at the next rising edge of ``clk_io`` after that edge,
@@ -1000,6 +1008,262 @@ frozen check does not see. Every layer below Metal1, contacts included,
 must be identical to release 1.2's in every datatype, and the integration
 notes must list the masks that change. The timing of the change is under
 Timing exceptions.
+
+Release 2.0 implementation
+--------------------------
+
+Release 2.0 lays out Revision C's RTL anew, with clock gates that synthesis
+puts on the register enables. The RTL is Revision C's as it stands, that is
+release 1.2's sources with the patch of ``eco/`` applied to a copy, and the
+testbench is Revision C's, unchanged. The layout takes release 1.0's
+outline, pad ring, pad order and floorplan, and release 1.2's spare grid of
+44 groups, none of whose cells is used. It is a new layout, not an ECO, so
+every mask changes.
+
+The reason is power. In release 1.3's peak-workload run the core took
+34.47 mW, of which 22.15 mW went to the flops and 8.40 mW to the clock tree
+(``runs/low_power_1.rst``). The MBIST gate was the only clock gate of the
+chip, so a flop with an enable in the RTL was clocked on every edge and
+held its value through the logic in front of its D pin. A gate stops the
+clock of a group of registers at every edge where their enable is off.
+That saves the registers' clock power and part of the tree's, and the hold
+logic in front of D goes.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``sg13g2_slgcp_1``, the kit's latch-based integrated clock
+gate with a test enable (30.8 um\ :sup:`2`). The kit and release 1.2's
+settings list it as a cell not to use, and only the MBIST gate's wrapper
+instances it there. Release 2.0 lifts that bar for this one cell in its own
+synthesis and layout settings, and release 1.2's lists stay as they are.
+Synthesis ties each gate's test enable low, and the scan stitch joins it to
+``scan_en``. With ``scan_en`` at 1 every gate is open, so every gated
+register shifts in shift mode and the chains behave as in an ungated
+design. In capture, with ``scan_en`` at 0, a gated register loads only
+while its enable is on, as in the RTL, so scan still exercises the enable
+logic.
+
+Synthesis gates the register enables alone, with no power weight and no
+activity file. We chose that mode so that the gates follow from the RTL and
+the constraints, and the same sources give the same gates without a
+simulation in the build. Under a power weight synthesis would also gate
+counters on their carries and registers whose data equal what they hold,
+which could reach synchronizer stages (the Berneray-CIRC design review,
+row D4).
+
+A gate serves at least 4 and at most 8 register bits that share one
+enable. The upper limit is the fanout limit of 8 in the constraints, so
+that a gate drives its registers with no tree of its own. The first gated
+synthesis, run with no upper limit, also put at most 8 bits behind a gate.
+The clock tree builder still puts one buffer behind each gate. In the final
+netlist of release 2.0's layout (``make lp-views``) each of the 458
+gates, the MBIST gate among them, drives exactly one buffer (``buf_2`` to
+``buf_16``), and that buffer drives the gate's registers.
+
+Synthesis made 457 gates for 3,189 of the 5,526 register bits
+(``make lp-synth``, ``runs/low_power_1.rst``). Of the gates, 34 hold 4
+bits, 21 hold 5, 60 hold 6, 148 hold 7 and 194 hold 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated bits
+   * - ``rs_decoder``
+     - 122
+     - 912
+   * - ``circ_deinterleave`` (4)
+     - 160
+     - 1,144
+   * - ``wobble_atip`` (4)
+     - 104
+     - 672
+   * - ``efm_frontend`` (4)
+     - 52
+     - 340
+   * - ``output_mux``
+     - 13
+     - 91
+   * - ``decoder_arbiter``
+     - 4
+     - 20
+   * - ``slot_timer``
+     - 2
+     - 10
+   * - all
+     - 457
+     - 3,189
+
+Synthesis left 129 bits ungated because fewer than 4 of them share an
+enable, and 152 bits because their enable lies on a timing exception.
+
+Exceptions to the gating
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some registers must never sit behind a gate, and the gating script names
+them as exceptions. ``make lp-gates`` lists the registers that each
+exception matches in the synthesized netlist and fails if one of them sits
+behind a gate. It passed on the gated synthesis, and it failed as it should
+on a list that also excepted the slot timer, whose 10 registers sit behind
+gates (``runs/low_power_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Exception
+     - Registers
+     - Reason
+   * - ``u_core.u_spi_regs.u_spi_slave.*``
+     - 45
+     - the ``spi_sclk`` domain
+   * - ``u_core.u_clock_reset.*``
+     - 16
+     - the clock and reset unit: the clk/2 divider, its clear
+       synchronizer, and the reset and chip-select synchronizers
+   * - ``u_core.u_spi_regs.u_write_sync.*``,
+       ``u_core.u_spi_regs.u_read_sync.*``
+     - 4
+     - the request synchronizers
+   * - ``u_core.u_frontend_*.pin_*``, ``u_core.u_wobble_*.wobble_pin``
+     - 20
+     - ``clk_io`` pin registers at the west pads, whose timing is budgeted
+       to the board
+   * - ``u_core.u_output_mux.host_*``, ``u_core.u_spi_regs.irq``
+     - 15
+     - ``clk_io`` registers at the east and north pads, as above
+   * - ``u_core.u_mbist.*``
+     - 64
+     - already behind the MBIST unit's own gate
+
+The cell wrappers under ``rtl/cells`` (the synchronizers and reset
+synchronizers, the clock gate, buffer and multiplexer, and the scan gates)
+instance their cells, and synthesis does not gate an instanced cell, so
+they need no entry.
+
+The register file is not gated either. A write's enable comes from the SPI
+holding registers, whose paths into the register file lie under the 10 ns
+bound from ``spi_sclk`` (Timing exceptions), and synthesis keeps the
+multiplexer of an enable that lies on an exception path. Release 1.2's bound
+on the register file's D pins therefore still covers the whole crossing,
+and no constraint is added for the gates (the Berneray-CIRC design review,
+row D1). Had the register file been gated, part of the crossing would have
+moved onto the gates' enable pins, outside that bound's pin list.
+
+Constraints
+~~~~~~~~~~~
+
+Synthesis of release 2.0 reads one file more than release 1.2's, after the
+functional constraints (``constraints/low_power_synthesis.sdc``). Synthesis
+gates an enable only where the registers' asynchronous clear is timed. The
+core's clears come from the reset synchronizers, whose ``rst_n`` inputs
+carry the 20 ns reset bound, a path exception, and from ``test_mode``
+through the synchronizers' test multiplexers, which has no input delay.
+With release 1.2's constraints alone synthesis gated only the 44 bits of
+the output multiplexer's ``middle_*`` registers, and with one of the two
+causes removed it still gated 44. The file therefore replaces the reset
+bound by a plain path of one period from ``rst_n`` and gives ``test_mode``
+an input delay, and with both changes synthesis gated 3,189 bits. The file
+changes only what synthesis times. The layout stages and sign-off read
+release 1.2's files, where the resets keep their bound and ``test_mode``
+its case analysis.
+
+A gate's clock pin sits above its registers in the tree, so the clock
+reaches the gate earlier than the registers behind it. An enable path is
+checked at the gate and therefore gets that much less time than a D path
+into the same registers. Synthesis timed the enable paths with a
+clock-gating setup margin of 0.6 ns, within the 0.5 to 0.7 ns that the plan
+budgeted for a gate and the buffers behind it at the slow corner. The
+margin did not bind, since the netlist came out the same with and without
+it. On release 2.0's layout the tree reached each gate 0.260 to
+0.437 ns before its registers at the slow corner, and the worst enable
+path kept +5.357 ns of setup (``make lp-clock-gates``). The integration
+notes (Release 2.0) give the checks in every mode and corner.
+
+Release 2.0's three modes (func, shift and mbist) read release 1.2's
+constraints files, and not the file that Revision C adds. That file names
+the D pins of the five spare flops that hold the mask bits in Revision C's
+layout. In release 2.0 the mask bits are ordinary flops inside
+``spi_regs``, which release 1.2's bound into the register file already
+names, and the spare flops stay unused, so the file would match no path.
+
+Synthesis writes hints with which the equivalence checker reads each gate
+as an enable of its registers, and the checker proved the placed, stitched
+netlist equal to the patched RTL. Sign-off's rtl check on the gated
+synthesis proved every register's next state, clock and reset except
+channel 0's ``crc_good``, which it leaves to random runs, so on this layout
+the project's proof of ``crc_good`` on its framer takes channel 0
+(``runs/low_power_1.rst``).
+
+Size and power
+~~~~~~~~~~~~~~
+
+The gated synthesis has 31,565 cells, against 36,519 in release 1.2's
+synthesis of Revision B counted the same way (``runs/low_power_1.rst``).
+The largest changes among the 4,954 cells that went are 2,049 fewer
+``a22oi`` and 2,318 fewer ``inv_1``. In release 1.0's outline the cells and
+SRAMs, the 17,984 um\ :sup:`2` of spares included, come to
+1,178,680 um\ :sup:`2`, a starting utilization of 51.85%, against 53.27% in
+releases 1.1 to 1.3 and 51.96% in release 1.0 (the floorplan stage of each
+layout). The plan expected about 50.6%, and the estimate is corrected to
+the 51.85% measured. The outline is not set again, because it was fixed at
+the RTL freeze.
+
+Before any layout we measured how often each gate is closed on the peak
+workload, with the gated synthesis run at zero delay in the locked
+testbench's workload run, and derived the core power from release 1.3's
+sign-off power per instance (``make lp-power-estimate``,
+``runs/low_power_1.rst``). Weighted by bits, the gated registers are idle
+at 0.895 of the clock edges over the whole run, which is sign-off's power
+window. Only clock power is saved while a gate is closed. The model takes
+a flop's clock power from a fit over release 1.3's flops, because sign-off
+gives a flop that never changes 4.29 uW, more than the 3.25 uW that the
+plan took from the tenth percentile of the enable flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Release 1.3
+     - Predicted
+     - Range
+   * - registers
+     - 22.15
+     - 11.58
+     - 11.58 to 12.95
+   * - clock tree
+     - 8.40
+     - 5.48
+     - 4.64 to 6.81
+   * - clock gates
+     - 0.00
+     - 1.02
+     - 0.98 to 1.05
+   * - logic
+     - 1.41
+     - 1.32
+     - 1.26 to 1.37
+   * - SRAMs
+     - 2.51
+     - 2.51
+     -
+   * - core
+     - 34.47
+     - 21.91
+     - 20.97 to 24.69
+
+The core's power at the peak workload, without the output pads' own, must
+be at most 26.0 mW, a goal of release 2.0's sign-off configuration. The
+prediction meets it over its whole range, and with everything else as
+predicted the goal holds while the gates are idle at 0.61 of the edges or
+more. The prediction leaves out the new tree's balancing of gated and
+ungated leaves, new hold buffers and other wiring, so sign-off's figure on
+the new layout decides. Sign-off's record run of the second layout (commit
+109691d) measured 22.73 mW of core power, 34.17 mW with the pads: 11.75 mW
+in the registers, 6.62 mW in the clock tree, 0.87 mW in the gates, 2.51 mW
+in the SRAMs and 0.98 mW in the other logic.
 
 Clocks and modes
 ----------------
@@ -1110,7 +1374,8 @@ timing reports instead of falling under an older exception. The shift mode
 has no path exception.
 
 The func and mbist modes read the same functional constraints, in Revision C
-with one added file (below), and have the same counts. The count of a path
+with one added file and in release 2.0 without it (below), and have the
+same counts. The count of a path
 exception is the number of endpoints that it matches, from the exceptions
 check of sign-off on the routed Revision B layout of commit 4c63a3d (run
 with ``--only timing``). Sign-off counts a bound and its hold cut as two
@@ -1143,6 +1408,18 @@ on the revision's layout gave exactly 19 and 1,308 (``runs/revision_c_1.rst``).
 The mask and sticky bits reach the ``irq`` register on ``clk_io`` as an
 ordinary ``clk`` register path, with no exception.
 
+Release 2.0's modes read release 1.2's files alone, so it has release
+1.2's exceptions, and only their endpoint counts follow the new netlist.
+The ``scan_en`` case analysis gains one endpoint for the test enable of
+each of the 457 clock gates, beside the scan enables of the 5,614 scan
+flops, and the spare flops among those are release 1.2's 88. The five mask
+flops of ``IRQ_CAUSE_ENABLE`` now sit inside ``spi_regs``, so the pin list
+of the bound into the register file takes them in, as Revision C's added
+file did for its spare flops. The stitch of the new layout sets the scan
+links anew. Sign-off's exceptions check on release 2.0's second layout
+(record run at commit 109691d) gave 17 exceptions and 1,300 excepted
+endpoints, which is 4 x (304 + 21) with the 21 scan links of its stitch.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 10 38 32
@@ -1162,7 +1439,9 @@ ordinary ``clk`` register path, with no exception.
      - func, mbist
      - Scan is off in functional operation.
      - 5,611 (the scan enables of the 5,609 scan flops, 88 of them spares,
-       the bond pad of ``scan_en`` and an antenna diode on its net)
+       the bond pad of ``scan_en`` and an antenna diode on its net). In
+       release 2.0 also the test enables of the 457 clock gates, with the
+       scan enables of 5,614 scan flops
    * - ``A_BIST_EN`` at 0
      - func
      - The BIST ports are idle.
@@ -1193,7 +1472,8 @@ ordinary ``clk`` register path, with no exception.
      - 226 (the first stages of the 2 request synchronizers and 224
        register-file flops behind the holding registers, the 37 of the ATIP
        check's registers among them). In Revision C 231, with the D pins
-       of the five mask flops
+       of the five mask flops. In release 2.0 the five mask flops are
+       inside ``spi_regs`` and fall under the same pin list
    * - read data and ``spi_armed`` into the SPI slave, 10 ns
      - func, mbist
      - The SPI logic samples the read data seven and a half SCLK periods
@@ -1558,11 +1838,23 @@ Revisions
        RTL and registers of release 1.1 and adds the crosstalk repairs of
        the ECO.
    * - C
-     - 1.3
+     - 1.3, 2.0
      - 0x03
      - The interrupt cause mask ``IRQ_CAUSE_ENABLE`` (0x0E), built from
-       release 1.2's spare cells with changes in metal only.
+       release 1.2's spare cells with changes in metal only. Release 2.0
+       lays out the same RTL anew with clock gates from synthesis, in
+       release 1.0's outline and pad ring, with every mask new.
 
 Release 1.2 is still built from its unchanged sources, with a sign-off
 configuration of its own. Revision C applies its patch to a copy of those
-sources, and its ECO starts from release 1.2's routed database.
+sources, and its ECO starts from release 1.2's routed database. Release
+2.0 synthesizes the same patched copy with clock gates and lays it out in
+a build folder of its own, with settings of its own that the shared
+scripts read only when they are given. ``make signoff`` rebuilds release
+1.2's and Revision C's layouts with those scripts and holds them to
+release 1.3's hashes.
+
+Releases 1.3 and 2.0 both read 0x03 in ``REVISION``, because every register
+behaves as in Revision C, and the two parts are told apart by their
+marking. Another value would have been a change of the RTL and its tests,
+which release 2.0 leaves as they are, and software needs none.

@@ -42,15 +42,19 @@ C, record              3f01835   sign-off        1.444  0      0.082   -        
 C, noise mend, record  38a4e29   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 release 1.3, signoff   26c97e3   sign-off        1.444  0      0.082   -         0    702,793 (cells)
 release 1.3, 2nd make  26c97e3   sign-off        1.444  0      0.082   -         0    702,793 (cells)
+LP, gated synthesis    37527f3   synthesis       -1.34  -      -       -         -    2,434,405 (cells)
+LP, first layout       836407f   sign-off        1.308  0      0.089   -         0    680,699 (cells)
+LP, test_mode, record  109691d   sign-off        1.308  0      0.089   -         0    680,705 (cells)
+LP, noise split        2f4cbde   ECO             1.124  0      0.099   -         0    680,825 (std cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
 signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst,
 first_synthesis_b.rst, rtl_freeze_b.rst, mutants_3.rst, signoff_6.rst, release_1_1.rst, crosstalk_1.rst, equivalence_crc_1.rst,
 release_1_2.rst, crosstalk_2.rst, revision_c_1.rst (with revision_c_mapping.rst), release_1_3.rst,
-mutants_4.rst. A part run is
-``signoff run --only`` with some of the timing, layout and deck checks; B marks a Revision B run and C
-a Revision C run, whose area is release 1.2's cells, since the ECO adds none.
+mutants_4.rst, low_power_1.rst. A part run is
+``signoff run --only`` with some of the timing, layout and deck checks; B marks a Revision B run, LP a run
+of the low-power layout (release 2.0) and C a Revision C run, whose area is release 1.2's cells, since the ECO adds none.
 ``signoff.csv`` holds the main figures of the last whole run of each configuration, written by
 ``signoff run --record``. The DRC column of a
 sign-off row counts the deck's failing rules.
