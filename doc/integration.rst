@@ -1152,8 +1152,9 @@ Release 2.0's gate counts and predicted power come from its record
 (``runs/low_power_1.rst``), its utilization from the floorplan stage of its
 layout, and its clock-gate checks from ``make lp-clock-gates`` on its first
 layout. Its sign-off figures come from the working build's record run
-of its second layout at commit 109691d (``runs/low_power_1.rst``), and
-the release run repeats them.
+of its second layout at commit 109691d (``runs/low_power_1.rst``) and,
+for setup and wire, from the release run of the third layout
+(``runs/release_2_0.rst``), which gave the other figures again.
 
 .. list-table::
    :header-rows: 1
@@ -1169,7 +1170,7 @@ the release run repeats them.
      - 51.85%
    * - Setup slack, worst mode (slow)
      - +1.4437 ns
-     - +1.3078 ns
+     - +1.3034 ns
    * - Hold slack, worst mode (fast)
      - +0.0818 ns
      - +0.0889 ns
@@ -1187,7 +1188,7 @@ the release run repeats them.
      - 0.166%
    * - Signal wire
      - 1,863 mm
-     - 1,787 mm
+     - 1,790 mm
    * - Exceptions, excepted endpoints
      - 19, 1,308
      - 17, 1,300

@@ -16,6 +16,7 @@ release-1.0  5999e180b85c51a3d9e6f184cc0328c328d9d69c  2026-12-26  first hand-of
 release-1.1  71cabc1a69741cd0d152e6fd7ee747bcad06f375  2026-12-26  Revision B, programmable ATIP check and spare cells
 release-1.2  8069da36b726f87a709c3378146ef2ef519b0837  2026-12-26  Revision B with crosstalk bounded and repaired
 release-1.3  26c97e3946d2e30eb1f005440f3526903e9b1c2e  2026-12-26  Revision C, interrupt cause mask in metal alone
+release-2.0  0b5f674eaa641052292686b105ee7ea9aacaf7c4  2026-12-27  low-power layout of Revision C, clock gates from synthesis
 ===========  ========================================  ==========  ====================================================
 
 Release 2.0
@@ -85,8 +86,9 @@ Results
 The gate counts, checks before layout and predicted power come from
 ``runs/low_power_1.rst``, the utilization from the floorplan stage of the
 layout, the clock-gate checks from ``make lp-clock-gates``, and the rest
-from sign-off's record run of the second layout at commit 109691d and the
-project's own checks on it.
+from the release run of the release commit (``runs/release_2_0.rst``),
+whose layout differs from the second layout's record run by 11 noise
+buffers, and the project's own checks on it.
 
 =========================================  ==============================
 check                                      result
@@ -105,10 +107,10 @@ scan shift on the placed netlist           pass, every test enable on
 gated bits idle at the peak workload       0.895 of the edges
 core power at the peak workload            21.9 mW predicted (20.97 to
                                            24.69), goal at most 26.0 mW
-clock-gate checks, second layout           met in every mode and corner,
+clock-gate checks                          met in every mode and corner,
                                            worst enable setup +5.357 ns
                                            and hold +0.192 ns
-setup slack, worst mode (slow, 5% OCV)     +1.3078 ns
+setup slack, worst mode (slow, 5% OCV)     +1.3034 ns
 hold slack, worst mode (fast)              +0.0889 ns
 power at the peak workload (typical)       34.17 mW, 22.73 mW in the core
 static drop at the peak workload           0.166% (VSS)
