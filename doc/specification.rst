@@ -704,18 +704,38 @@ with its parts "FM modulation", "Frame format", "Frame synchronization" and
 edge counts, and each edge closes a half period counted in ``clk`` cycles.
 A digital PLL keeps the centre half period, starting at 2,267.57 / speed
 cycles (141.72 at 16x) from ``CH_SPEED``, and moves 1/128 of the way towards
-every measured half period that lies between half and twice the centre. A
-half period shorter than the centre is FM level 1. A change of ``CH_SPEED``
-reloads the centre in the next cycle. The loop follows slow changes of the
-disc speed. A step of the wobble frequency larger than the FM deviation
-(about 4.5%) makes both FM levels read alike until the loop has caught up,
-so the ATIP frame in which it happens fails its CRC.
+every measured half period that lies between half and twice the centre.
+The centre is kept to 1/128 cycle, and each step is rounded to the nearest
+1/128 cycle, so the centre settles on the mean half period. A half period
+shorter than the centre is FM level 1. A change of ``CH_SPEED`` reloads the
+centre in the next cycle. The loop follows slow changes of the disc speed.
+A step of the wobble frequency larger than the FM deviation (about 4.5%)
+makes both FM levels read alike until the loop has caught up. The cells run
+free meanwhile and can slip, so ATIP lock can be lost, and it is regained as
+after any loss. A change of ``CH_SPEED`` by one step while the disc keeps its
+speed is such a step.
 
 The FM level is summed over each biphase cell of seven centre half periods
-(992 cycles at 16x), and the sign gives the cell. Each level change moves
-the cell phase a quarter of the way to the nearest cell boundary. In
+(992 cycles at 16x), and the sign gives the cell. The cell length keeps the
+centre's 1/128 cycle: a cell lasts the whole cycles of seven centre half
+periods, and the fractions are carried from cell to cell, so a cell is one
+cycle longer whenever they pass a whole cycle. Each level change moves the
+cell phase a quarter of the way to the nearest cell boundary. In
 biphase-mark code every data bit cell starts with a level change, and a 1
 has a second change in its middle, so a bit is the XOR of its two cells.
+
+When the wobble stands still, for example over a damaged pre-groove, no
+edge closes a half period, so the centre keeps its value and the cells run
+free. They must then keep the disc's cell length to about 0.1% for a
+dropout over two syncs to be bridged. The centre itself ripples by about
+0.2% with the FM data, because every half period pulls it 1/128 of the way
+and a level can last three cells. We therefore keep a slow centre as well,
+which moves 1/1024 of the way towards the same half periods, with the same
+rounding, and is reloaded with the centre. From the cycle in which the half
+period in progress reaches twice the centre until the next edge, the cells
+take their length from the slow centre, rounded to 1/128 cycle. Lock is then
+held through a dropout over one or two syncs, and only the ATIP frames that
+the dropout covers fail their CRC.
 
 The sum starts from zero in every cell, the first cell after a channel soft
 reset included, and takes the level once in every ``clk`` cycle of the
@@ -862,26 +882,48 @@ and a next time, which always describe the EFM frame whose start comes next.
    index goes up by one. From 97 it goes to 0, and the next time advances by
    one ATIP frame in BCD (75 frames a second, 60 seconds a minute, minute 99
    to 00).
-2. At an ATIP frame boundary, the index is near when it is 0, 1, 2, 96 or
-   97, that is within two EFM frames of the boundary. If it is not near, it
-   is set to 0, and when the tag was valid before the boundary
-   ``atip_realigned`` is also set. The first alignment after ATIP lock is
-   gained happens while the valid bit is 0 and does not set it. A boundary
-   in the same cycle as a frame start is applied after it.
+2. At an ATIP frame boundary the index is set to 0, or to 1 when a frame
+   start came within one centre half period before the boundary. While the
+   tag is valid, the index is instead kept when it is near, that is 0, 1, 2,
+   96 or 97 (within two EFM frames of the boundary), and when it is not near
+   ``atip_realigned`` is also set. So the first boundary after ATIP lock or
+   after an EFM relock aligns the index, and does so while the valid bit is
+   0, without ``atip_realigned``. A boundary in the same cycle as a frame
+   start is applied after it.
 3. If the ATIP frame just ended was a time frame with time T, the next time
    becomes T + 1 when the index is now below 49 and T otherwise, since the
-   wrap is still to come. Without a time frame, a realignment from an index
-   of 49 or more advances the next time by one ATIP frame, and otherwise the
-   time is kept.
-4. The valid bit is 1 while ATIP is locked and a time frame has been applied
-   at a boundary since lock was gained. Loss of lock or a soft reset clears
-   it. After reset the index is 0 and the time 00:00:00.
+   wrap is still to come. Without a time frame, a move of the index from 49
+   or more to 0 or 1 advances the next time by one ATIP frame, and otherwise
+   the time is kept.
+4. The valid bit is 1 while ATIP is locked, the EFM front end is locked and
+   a time frame has been applied at a boundary since both were last gained.
+   Loss of either lock or a soft reset clears it. After reset the index is 0
+   and the time 00:00:00.
+
+The boundary comes once the last cell has been summed, which is about one
+centre half period after the ATIP frame's end on the disc, because a level
+change is seen only when the half period after it closes and the cells
+follow the level changes. In the wobble unit's dropout bench it came 111 to
+176 cycles after the end at 17x, 128 to 173 at 16x and 304 to 540 at 5x, so
+at most 1.4 centre half periods. A frame start inside that delay belongs to
+the ATIP frame that begins at the boundary, which is why rule 2 gives it
+index 0 and the next frame index 1. The delay moves with the cell phase by
+about 0.3 centre half periods either way, so a frame start that close to the
+end on the disc can be counted on either side. The tags then stay one frame
+off, because rule 2 keeps a near index, until a loss of lock or an EFM relock
+lets a boundary align the index again.
+
+Between an EFM relock and the next boundary with a time frame, the front
+end hands frames on again but their tags carry the valid bit 0. Their index
+counts on from where it stood, so it lags the disc by the frames that were
+not handed on, and the time may lag with it.
 
 Wobble and EFM are locked only on average, so an ATIP frame can hold 97 or
-99 EFM frames. Such a frame leaves the index at 96 or 1 at the boundary, so
+99 EFM frames. Such a frame leaves the index at 97 or 1 at the boundary, so
 nothing is realigned and the time stays continuous. Counting the position as
-98 times the time in ATIP frames plus the index, the tag goes up by exactly
-one at every frame start unless ``atip_realigned`` was set in between.
+98 times the time in ATIP frames plus the index, a valid tag goes up by
+exactly one at every frame start unless ``atip_realigned`` was set in
+between.
 
 Interrupt
 ---------

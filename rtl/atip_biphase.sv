@@ -3,7 +3,8 @@
 // times the loop's centre half period. A phase counter runs over each cell and the FM
 // level is integrated over it, the sign of the sum giving the cell's value. Level changes
 // belong on cell boundaries, so each one pulls the phase counter a quarter of the way
-// towards the nearest boundary.
+// towards the nearest boundary. The length keeps 1/128 cycle: the fractions of the cells
+// add up, and a cell whose sum passes a whole cycle is one cycle longer.
 
 module atip_biphase (
   input  logic        clk,
@@ -17,17 +18,24 @@ module atip_biphase (
 
   // cell length, seven half periods
   logic [15:0] cell_length;
-  logic [15:0] seven_centres;
+  logic [6:0]  cell_fraction;
+  logic [22:0] seven_centres;
 
-  assign seven_centres = 16'(({centre, 3'd0} - {3'd0, centre}) >> 7);
+  assign seven_centres = {centre, 3'd0} - {3'd0, centre};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cell_length <= 16'd992;
+      cell_length   <= 16'd992;
+      cell_fraction <= '0;
     end else begin
-      cell_length <= seven_centres;
+      cell_length   <= seven_centres[22:7];
+      cell_fraction <= seven_centres[6:0];
     end
   end
+
+  // fractions carried from cell to cell
+  logic [6:0] fraction_sum;
+  logic       extend;
 
   // level change seen at a phase
   logic        level_last;
@@ -86,26 +94,31 @@ module atip_biphase (
   logic [16:0] integral_sum;
 
   assign phase_sum    = {1'b0, phase} + 17'd1 + (correction_valid ? correction : 17'd0);
-  assign cell_end     = (phase_sum >= {1'b0, cell_length});
+  assign cell_end     = (phase_sum >= {1'b0, cell_length} + {16'd0, extend});
   assign integral_sum = integral + (level ? 17'd1 : 17'h1FFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase      <= '0;
-      integral   <= '0;
-      cell_valid <= 1'b0;
-      cell_value <= 1'b0;
+      phase        <= '0;
+      integral     <= '0;
+      fraction_sum <= '0;
+      extend       <= 1'b0;
+      cell_valid   <= 1'b0;
+      cell_value   <= 1'b0;
     end else if (channel_reset) begin
-      phase      <= '0;
-      integral   <= '0;
-      cell_valid <= 1'b0;
-      cell_value <= 1'b0;
+      phase        <= '0;
+      integral     <= '0;
+      fraction_sum <= '0;
+      extend       <= 1'b0;
+      cell_valid   <= 1'b0;
+      cell_value   <= 1'b0;
     end else begin
       cell_valid <= cell_end;
       if (cell_end) begin
-        phase      <= '0;
-        integral   <= '0;
-        cell_value <= !integral_sum[16];
+        phase                  <= '0;
+        integral               <= '0;
+        {extend, fraction_sum} <= {1'b0, fraction_sum} + {1'b0, cell_fraction};
+        cell_value             <= !integral_sum[16];
       end else begin
         phase    <= phase_sum[15:0];
         integral <= integral_sum;

@@ -17,6 +17,7 @@ module wobble_atip #(
   input  logic        wobble,
   input  logic [4:0]  speed,
   input  logic        frame_start,
+  input  logic        efm_locked,
   input  logic        atip_custom,
   input  logic [13:0] atip_generator,
   input  logic [13:0] atip_check_mask,
@@ -91,6 +92,7 @@ module wobble_atip #(
   // period loop and FM discriminator
   logic        fm_level;
   logic [19:0] centre;
+  logic [19:0] cell_centre;
 
   wobble_pll u_pll (
     .clk           (clk),
@@ -100,7 +102,8 @@ module wobble_atip #(
     .speed         (speed_held),
     .reload        (speed_changed),
     .level         (fm_level),
-    .centre        (centre)
+    .centre        (centre),
+    .cell_centre   (cell_centre)
   );
 
   // biphase cells
@@ -112,7 +115,7 @@ module wobble_atip #(
     .rst_n         (rst_n),
     .channel_reset (channel_reset),
     .level         (fm_level),
-    .centre        (centre),
+    .centre        (cell_centre),
     .cell_valid    (cell_valid),
     .cell_value    (cell_value)
   );
@@ -156,6 +159,8 @@ module wobble_atip #(
     .time_good     (crc_good && time_frame),
     .frame_time    (frame_time),
     .locked        (framer_locked),
+    .efm_locked    (efm_locked),
+    .half_period   (centre[19:7]),
     .atip_tag      (atip_tag),
     .atip_time     (atip_time),
     .realigned     (position_realigned)

@@ -5,6 +5,9 @@
 // period shorter than the centre reads as the raised ATIP carrier (level 1), a longer
 // one as the lowered carrier (level 0). Measurements outside half to twice the centre
 // (dropouts, noise) neither move the centre nor change the level.
+// The centre ripples by about 0.2% with the FM data, which is too much for cells that run
+// free through a wobble dropout, so a slow centre (1/1024 a step) gives the cell length
+// once no edge has come for twice the centre.
 
 module wobble_pll (
   input  logic        clk,
@@ -14,11 +17,14 @@ module wobble_pll (
   input  logic [4:0]  speed,
   input  logic        reload,
   output logic        level,
-  output logic [19:0] centre
+  output logic [19:0] centre,
+  output logic [19:0] cell_centre
 );
 
-  localparam int FRACTION = 7;
-  localparam int GAIN     = 7;
+  localparam int FRACTION      = 7;
+  localparam int GAIN          = 7;
+  localparam int SLOW_GAIN     = 10;
+  localparam int SLOW_FRACTION = 10;
 
   // centre half period per speed
   logic [19:0] start_centre;
@@ -75,7 +81,9 @@ module wobble_pll (
   logic [13:0] centre_double;
   logic        in_range;
   logic [20:0] difference;
+  logic [23:0] slow_difference;
   logic        difference_valid;
+  logic [22:0] slow_centre;
 
   assign centre_whole  = centre[19:FRACTION];
   assign centre_double = {centre_whole, 1'b0};
@@ -85,32 +93,53 @@ module wobble_pll (
     if (!rst_n) begin
       level            <= 1'b0;
       difference       <= '0;
+      slow_difference  <= '0;
       difference_valid <= 1'b0;
     end else if (channel_reset) begin
       level            <= 1'b0;
       difference       <= '0;
+      slow_difference  <= '0;
       difference_valid <= 1'b0;
     end else begin
       difference_valid <= measured_valid && in_range;
       if (measured_valid && in_range) begin
-        level      <= (measured < centre_whole);
-        difference <= {1'b0, measured, 7'd0} - {1'b0, centre};
+        level           <= (measured < centre_whole);
+        difference      <= {1'b0, measured, 7'd0} - {1'b0, centre};
+        slow_difference <= {1'b0, measured, 10'd0} - {1'b0, slow_centre};
       end
     end
   end
 
-  // centre update
+  // centre updates, each step rounded to the nearest unit of its register
   logic [20:0] step;
+  logic [23:0] slow_step;
 
-  assign step = 21'($signed(difference) >>> GAIN);
+  assign step      = 21'($signed(difference + 21'(1 << (GAIN - 1))) >>> GAIN);
+  assign slow_step = 24'($signed(slow_difference + 24'(1 << (SLOW_GAIN - 1))) >>> SLOW_GAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      centre <= 20'd18141;
+      centre      <= 20'd18141;
+      slow_centre <= {20'd18141, 3'd0};
     end else if (channel_reset || reload) begin
-      centre <= start_centre;
+      centre      <= start_centre;
+      slow_centre <= {start_centre, 3'd0};
     end else if (difference_valid) begin
-      centre <= 20'({1'b0, centre} + step);
+      centre      <= 20'({1'b0, centre} + step);
+      slow_centre <= 23'({1'b0, slow_centre} + slow_step);
+    end
+  end
+
+  // cell length source, the slow centre rounded to 1/128 cycle while the wobble stands still
+  logic still;
+
+  assign still = ({1'b0, half_count} >= centre_double);
+
+  always_comb begin
+    if (still) begin
+      cell_centre = 20'((slow_centre + 23'(1 << (SLOW_FRACTION - FRACTION - 1))) >> (SLOW_FRACTION - FRACTION));
+    end else begin
+      cell_centre = centre;
     end
   end
 

@@ -93,17 +93,18 @@ def test_tag_index_and_time_advance():
     assert tagger.frame_start() == (0, 0, 0, 0, 0)
     tagger.boundary(1, (0x00, 0x02, 0x74))
     assert tagger.realigned == 0
-    assert tagger.frame_start() == (0x00, 0x03, 0x00, 1, 1)
-    for index in range(2, 98):
+    for index in range(98):
         assert tagger.frame_start() == (0x00, 0x03, 0x00, 1, index)
     assert tagger.frame_start() == (0x00, 0x03, 0x01, 1, 0)
 
 
 def test_good_time_in_the_upper_half_waits_for_the_wrap():
     tagger = AtipTagger()
+    tagger.boundary(1, (0x00, 0x04, 0x0F))
     for _ in range(97):
         tagger.frame_start()
     tagger.boundary(1, (0x00, 0x04, 0x10))
+    assert tagger.realigned == 0
     assert tagger.frame_start() == (0x00, 0x04, 0x10, 1, 97)
     assert tagger.frame_start() == (0x00, 0x04, 0x11, 1, 0)
 
@@ -142,6 +143,40 @@ def test_special_information_frames_do_not_set_the_time():
     assert tagger.frame_start()[3] == 0
 
 
+def test_first_boundary_aligns_a_near_index():
+    tagger = AtipTagger()
+    tagger.frame_start()
+    tagger.boundary(1, (0x00, 0x06, 0x00))
+    assert tagger.realigned == 0
+    assert tagger.frame_start() == (0x00, 0x06, 0x01, 1, 0)
+
+
+def test_frame_started_late_belongs_to_the_new_atip_frame():
+    tagger = AtipTagger()
+    for _ in range(48):
+        tagger.frame_start()
+    tagger.boundary(1, (0x00, 0x07, 0x00), started_late=True)
+    assert tagger.frame_start() == (0x00, 0x07, 0x01, 1, 1)
+    for index in range(2, 98):
+        assert tagger.frame_start()[4] == index
+    tagger.boundary(1, (0x00, 0x07, 0x01), started_late=True)
+    assert tagger.realigned == 0
+    assert tagger.frame_start() == (0x00, 0x07, 0x02, 1, 0)
+
+
+def test_efm_relock_waits_for_the_next_boundary():
+    tagger = AtipTagger()
+    tagger.boundary(1, (0x00, 0x08, 0x00))
+    for _ in range(20):
+        tagger.frame_start()
+    assert tagger.frame_start(efm_locked=False)[3] == 0
+    for _ in range(5):
+        assert tagger.frame_start()[3] == 0
+    tagger.boundary(1, (0x00, 0x08, 0x01))
+    assert tagger.realigned == 0
+    assert tagger.frame_start() == (0x00, 0x08, 0x02, 1, 0)
+
+
 def timeline(phase):
     encoder = AtipEncoder()
     time = (0x00, 0x20, 0x00)
@@ -167,8 +202,7 @@ def test_disc_timeline_from_channel_levels():
         boundaries, tags = timeline(phase)
         first = min(boundaries)
         assert [b - first for b in sorted(boundaries)] == [98 * k for k in range(6)]
-        kept = first % 98
-        start_index = kept if kept <= 2 or kept >= 96 else 0
+        start_index = 0
         start_time = boundaries[first].time
         if start_index < 49:
             start_time = bcd_time_advance(start_time)

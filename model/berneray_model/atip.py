@@ -252,13 +252,16 @@ class AtipTagger:
 
     The next index and time always describe the EFM frame whose frame_start comes next, and a
     frame_start returns them as its tag before they advance (97 wraps to 0 and adds one ATIP frame).
-    Every locked ATIP frame boundary predicts index 0 for the next EFM frame. The index is kept when
-    it lies within 2 of 0 (97, 98 or 99 EFM frames in an ATIP frame) and is set to 0 otherwise,
-    which is a realignment. A CRC-good time T belongs to the ATIP frame that just ended, so the next
-    EFM frame gets T plus one ATIP frame when its index is in the lower half (the wrap has happened)
-    and T itself in the upper half (the wrap is still to come). Without a good time, a jump from the
-    upper half to 0 counts as the wrap it replaces. The tag is valid while ATIP is locked and a good
-    time has been seen since lock.
+    Every locked ATIP frame boundary predicts index 0 for the next EFM frame, or 1 when a frame
+    started within one centre half period before the boundary (started_late): the boundary comes
+    that late after the ATIP frame's end on the disc, so that frame belongs to the new ATIP frame.
+    While the tag is valid the index is kept instead when it lies within 2 of 0 (97, 98 or 99 EFM
+    frames in an ATIP frame), and moving it is a realignment. A CRC-good time T belongs to the ATIP
+    frame that just ended, so the next EFM frame gets T plus one ATIP frame when its index is in the
+    lower half (the wrap has happened) and T itself in the upper half (the wrap is still to come).
+    Without a good time, a move from the upper half to the start counts as the wrap it replaces.
+    The tag is valid while ATIP and the EFM front end are locked and a good time has been applied
+    since both were last gained.
     """
 
     HALF = 49
@@ -271,10 +274,14 @@ class AtipTagger:
         self.realigned = 0
         self.crc_errors = 0
 
-    def frame_start(self, locked=True):
-        if not locked:
+    def _lock(self, locked, efm_locked):
+        if not (locked and efm_locked):
             self.time_seen = False
-        tag = (*self.next_time, int(locked and self.time_seen), self.next_index)
+        return locked and efm_locked and self.time_seen
+
+    def frame_start(self, locked=True, efm_locked=True):
+        valid = self._lock(locked, efm_locked)
+        tag = (*self.next_time, int(valid), self.next_index)
         if self.next_index == EFM_FRAMES_PER_ATIP_FRAME - 1:
             self.next_index = 0
             self.next_time = bcd_time_advance(self.next_time)
@@ -283,25 +290,24 @@ class AtipTagger:
         self.realigned = 0
         return tag
 
-    def boundary(self, crc_ok, time, locked=True):
+    def boundary(self, crc_ok, time, locked=True, efm_locked=True, started_late=False):
         if not crc_ok:
             self.crc_errors += 1
+        valid = self._lock(locked, efm_locked)
         good = bool(crc_ok and is_time(time))
         index = self.next_index
         near = index <= self.TOLERANCE or index >= EFM_FRAMES_PER_ATIP_FRAME - self.TOLERANCE
-        index_after = index if near else 0
+        index_after = index if (near and valid) else int(started_late)
         if good:
             time_after = bcd_time_advance(time) if index_after < self.HALF else tuple(time)
-        elif not near and index >= self.HALF:
+        elif index_after != index and index >= self.HALF:
             time_after = bcd_time_advance(self.next_time)
         else:
             time_after = self.next_time
         self.next_index = index_after
         self.next_time = time_after
-        self.realigned = int(not near)
-        if not locked:
-            self.time_seen = False
-        elif good:
+        self.realigned = int(valid and not near)
+        if good and locked and efm_locked:
             self.time_seen = True
 
 

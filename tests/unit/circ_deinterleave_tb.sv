@@ -27,6 +27,7 @@ module circ_deinterleave_tb;
   logic        time_good = 1'b0;
   logic [23:0] frame_time = '0;
   logic        locked = 1'b0;
+  logic [12:0] half_period = 13'd142;
   logic [31:0] atip_tag;
   logic [23:0] atip_time;
   logic        realigned;
@@ -40,6 +41,8 @@ module circ_deinterleave_tb;
     .time_good     (time_good),
     .frame_time    (frame_time),
     .locked        (locked),
+    .efm_locked    (1'b1),
+    .half_period   (half_period),
     .atip_tag      (atip_tag),
     .atip_time     (atip_time),
     .realigned     (realigned)
@@ -223,19 +226,21 @@ module circ_deinterleave_tb;
     end
   endfunction
 
-  function automatic void model_boundary(bit locked_now, bit time_frame, int time_value);
+  function automatic void model_boundary(bit locked_now, bit time_frame, int time_value, bit started_late);
     bit near;
+    bit valid;
     int index_before;
     index_before = model_index;
     near = (model_index <= 2) || (model_index >= 96);
-    if (!near) begin
-      model_index = 0;
-      if (locked_now && model_seen) model_realigns++;
+    valid = locked_now && model_seen;
+    if (!(near && valid)) begin
+      model_index = started_late ? 1 : 0;
+      if (valid) model_realigns++;
     end
     if (time_frame) begin
       model_time = (model_index < 49) ? time_value + 1 : time_value;
       model_seen = 1'b1;
-    end else if (!near && index_before >= 49) begin
+    end else if (model_index != index_before && index_before >= 49) begin
       model_time++;
     end
   endfunction
@@ -246,6 +251,7 @@ module circ_deinterleave_tb;
   longint now = 0;
   bit     running = 1'b0;
   longint start_at = -1;
+  longint last_frame_start = -1000000;
   longint symbols_from = -1;
   longint boundary_at = -1;
   bit     boundary_time_frame = 1'b0;
@@ -329,10 +335,11 @@ module circ_deinterleave_tb;
       if (!locked) model_seen = 1'b0;
       if (frame_start) begin
         model_frame_start(locked);
+        last_frame_start = now;
         frames_started++;
         sent_frames.push_back('{frames_started, !sending_out_of_order, now + 4 + 31 * 16});
       end
-      if (boundary) model_boundary(locked, boundary_time_frame, boundary_time_value);
+      if (boundary) model_boundary(locked, boundary_time_frame, boundary_time_value, (now - last_frame_start) <= half_period);
     end
   end
 

@@ -3,7 +3,7 @@
 
 UNIT := build/unit
 UNIT_BENCHES := atip_biphase circ_datapath circ_deinterleave clock_reset efm_frontend mbist rs_decoder spi_regs sram_1024x16 \
-  wobble_atip wobble_atip_speed
+  wobble_atip wobble_atip_speed wobble_atip_dropout
 
 # Benches that fail on the frozen RTL, each with its reason in the documents. They still run, and
 # the summary names them; one that passes must leave this list.
@@ -35,6 +35,7 @@ UNIT_FILES_sram_1024x16 := $(UNIT_SRAM)
 UNIT_FILES_wobble_atip := rtl/atip_biphase.sv rtl/atip_crc.sv rtl/atip_crc_serial.sv rtl/atip_framer.sv rtl/atip_time_increment.sv \
   rtl/atip_position.sv rtl/wobble_pll.sv rtl/wobble_atip.sv
 UNIT_FILES_wobble_atip_speed := $(UNIT_FILES_wobble_atip)
+UNIT_FILES_wobble_atip_dropout := $(UNIT_FILES_wobble_atip)
 
 # parameter settings, one run each; the decoder bench runs at the chip's width and at the other legal one
 UNIT_PARAMETERS_rs_decoder := SYMBOLS_PER_CYCLE=1 SYMBOLS_PER_CYCLE=2

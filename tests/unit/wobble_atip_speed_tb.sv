@@ -179,6 +179,7 @@ module wobble_atip_speed_tb;
       .wobble         (wobble[s]),
       .speed          (5'(SPEED[s])),
       .frame_start    (frame_start[s]),
+      .efm_locked     (1'b1),
       .atip_custom    (1'b0),
       .atip_generator (14'h1495),
       .atip_check_mask(14'h3FFF),

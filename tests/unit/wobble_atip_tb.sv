@@ -44,6 +44,7 @@ module wobble_atip_tb;
     .wobble         (wobble),
     .speed          (speed),
     .frame_start    (frame_start),
+    .efm_locked     (1'b1),
     .atip_custom    (1'b0),
     .atip_generator (14'h1495),
     .atip_check_mask(14'h3FFF),
