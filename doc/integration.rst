@@ -391,9 +391,9 @@ at up to 25 MHz on the ``clk`` pad with ``scan_en`` at 1 and captured with
 ``scan_en`` at 0 at the same rate. In ``test_mode`` the test clock muxes put
 every register on ``clk``, and every asynchronous reset follows ``rst_n``
 directly, so ``rst_n`` must be held high during shift and capture. The scan
-ports are gated by ``test_mode``. Outside test mode ``scan_in`` and
-``scan_en`` are ignored and ``scan_out`` is 0, so they may be tied low on a
-board that does not test. No chain ends on the first stage of a
+ports are gated by ``test_mode``. Outside test mode ``scan_in`` is ignored
+and ``scan_out`` is 0. ``scan_en`` is not gated and must be held at 0
+whenever ``test_mode`` is 0, so a board that does not test ties it low. No chain ends on the first stage of a
 synchronizer. The SRAMs are not in the chains and are tested by mbist.
 
 Every register is swapped for a scan flop and stitched by location into

@@ -146,7 +146,7 @@ on ``clk_io`` is timed at the board against it.
      - ``clk`` (shift)
      - ``sg13g2_IOPadIn``
      - south
-     - 1 shifts the chains
+     - 1 shifts the chains. Must be 0 while ``test_mode`` is 0
    * - ``test_mode``
      - in
      - static
@@ -219,7 +219,8 @@ on all 29 bytes.
      - 0
    * - 5 to 28
      - data bytes 0 to 23 of the F1-frame, in the standard's output order
-     - bit 0 C1 flag, bit 1 C2 flag of that byte (both 1, with data 0, for
+     - bit 0 the C1 flag that the byte's symbol carried out of C1, which a
+       C2 correction leaves set, bit 1 its C2 flag (both 1, with data 0, for
        a byte with no decoded source during the fill or after a dropped
        frame)
 
@@ -334,6 +335,7 @@ Registers
 
 Registers are 8 bits wide. Writes to read-only or unused addresses are
 ignored, and reads of unused addresses and of ``MBIST_CONTROL`` return 0.
+Bits that the tables do not name read 0 and ignore writes.
 Channel n (0 to 3) has its registers at 0x10 + 0x10·n plus the offsets
 below.
 
@@ -439,7 +441,7 @@ below.
      - ``CH_SUBCODE``
      - R
      - 0x00
-     - last subcode byte
+     - symbol 0 of the last frame handed on, inserted frames included
    * - 0x16, 0x17 + 0x10·n
      - ``CH_C1_COUNT``
      - R
@@ -508,7 +510,8 @@ returns the last copy.
 ``IRQ_STATUS`` bit n is the OR of channel n's sticky bits, and writing 1 to
 it clears all of them. Bit 4 is set when mbist finishes and cleared by
 writing 1. A channel in soft reset holds its sticky bits and its counters
-at 0. ``irq`` is registered on ``clk_io``, and the specification's Interrupt
+at 0. It also holds ``CH_ATIP_TIME`` and ``CH_SUBCODE`` at 0, until its
+first frame after the release updates them. ``irq`` is registered on ``clk_io``, and the specification's Interrupt
 section gives its latency from a sticky bit or a register write.
 
 On Revision B, ``irq`` is 1 while any ``IRQ_STATUS`` bit is set whose

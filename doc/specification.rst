@@ -58,7 +58,9 @@ Rates
 -----
 
 The 1x figures are 4.3218 Mbit/s of channel bits, 7,350 frames a second and a
-22.05 kHz wobble. The chip is built for 16x and accepts up to 17x. Cycles
+22.05 kHz wobble. The chip is built for 16x and accepts up to 17x. At 17x no
+frame is dropped while ``efm_valid`` comes at an even rate. Bursts can bring
+two frames into one round, and the older is then dropped (Overrun). Cycles
 are core cycles at 100 MHz.
 
 .. list-table::
@@ -523,8 +525,8 @@ Slot schedule
 -------------
 
 A free-running counter ``round_cycle`` counts 0 to 799 on ``clk``. After
-reset it is held at 0 until the first ``io_strobe``, so ``io_strobe`` is 1
-in the odd round cycles from then on. Every unit schedules from
+reset it stays at 0 until the second ``io_strobe``, which is round cycle 1,
+so ``io_strobe`` is 1 in the odd round cycles from then on. Every unit schedules from
 ``round_cycle`` alone, so no access ever waits on another channel. Decoder
 slot c covers round cycles 200c to 200c + 199, and channel c's output slot
 lies inside decoder slot (c + 1) mod 4, so a channel's output reads never
@@ -633,8 +635,9 @@ next frame start completes then, as not whole, and symbols before the first
 frame start after reset are dropped. Every frame with f < 112 carries the
 filling bit, and its data must not be used. The first frame with the
 filling bit clear holds the first disc frame received after the reset.
-``c1_unclean`` and ``c2_failed`` do not count frames with the filling bit,
-so the error counters start clean. The masking also keeps the host bus
+Frames with the filling bit count in neither ``CH_C1_COUNT`` nor
+``CH_C2_COUNT`` and do not set the sticky ``c2_failed`` bit, so the error
+counters start clean. The masking also keeps the host bus
 known in a four-state simulation, where the SRAM model starts unknown.
 
 The fill does not restart when the front end loses EFM lock. The frames lost
@@ -749,7 +752,8 @@ An ATIP frame is 84 cells, that is 8 sync cells and 38 bits (24 time bits
 d23 first, then 14 check bits c13 first). The time is minute, second and
 frame as BCD bytes, most significant bit first. The sync breaks the biphase
 rule, so data cannot imitate it. With the fixed check we take the sync as
-the last 8 cells reading 11101000 or 00010111.
+the last 8 cells reading 11101000 or 00010111. After a soft reset the cells
+not yet received read as 0.
 
 .. list-table::
    :header-rows: 1
