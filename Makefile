@@ -213,24 +213,21 @@ $(VIEWS)/berneray_$(1).sdc: $(BUILD)/hash/views_sdc_$(1)_$(VIEW_STAGE)
 endef
 $(foreach mode,$(MODES),$(eval $(call view_sdc,$(mode))))
 
-# Sign-off of release 2.0, the low-power layout: its views, sign-off's whole run of its configuration and
-# the project's own checks with their planted faults, then release 1.2's and Revision C's layouts rebuilt
-# by the shared scripts and held to release 1.3's hashes. Every part runs even after another fails, so
-# that all results are seen, and any failure fails the target. An open verdict, with every miss on the
-# pending list, exits 0.
+# Sign-off of the low-power layout: its build with views, sign-off's whole run of its configuration
+# beside the project's own checks that need the layout alone, then the checks that read sign-off's
+# results. Every part runs even after another fails, so that all results are seen, and any failure
+# fails the target. An open verdict, with every miss on the pending list, exits 0.
 .PHONY: signoff signoff-1.3
-# The two builds are independent and run side by side, and so do sign-off and the own checks that need
-# the layout alone, the coupling stage's bound on release 1.2's layout among them.
 signoff:
-	$(MAKE) -j3 lp-build release-1.3-builds
+	$(MAKE) lp-build
 	status=0; mkdir -p build/signoff; \
 	  { signoff run signoff/berneray_lp.toml > build/signoff/berneray_lp.log 2>&1; echo $$? > build/signoff/berneray_lp.status; } & \
 	  $(MAKE) -k lp-layout-checks || status=1; wait; cat build/signoff/berneray_lp.log; \
 	  [ "$$(cat build/signoff/berneray_lp.status)" = 0 ] || status=1; \
-	  $(MAKE) -k lp-signoff-checks || status=1; \
-	  python3 scripts/layout_hash.py --check flow/release_1_3.sha256 || status=1; exit $$status
+	  $(MAKE) -k lp-signoff-checks || status=1; exit $$status
 
-# Release 1.3's two whole configurations, release 1.2 and Revision C, each with its own checks
+# Release 1.3's two whole configurations, release 1.2 and Revision C, each with its own checks. They run at
+# the commit tagged release-2.0, whose RTL is release 1.2's.
 signoff-1.3: layout gds views revc-synth revc revc-gds revc-views
 	status=0; signoff run signoff/berneray.toml || status=1; $(MAKE) -k own-checks own-tests || status=1; \
 	  signoff run signoff/berneray_c.toml || status=1; $(MAKE) -k revc-checks || status=1; exit $$status

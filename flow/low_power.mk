@@ -72,11 +72,12 @@ lp-signoff-checks:
 # The coupling stage's noise bound on the final database, with the router's extraction, every net over
 # it at a corner run in ngspice. The router's extraction puts more of a net's capacitance into
 # couplings than sign-off's, and release 1.2's final layout keeps 27 net-corners over their threshold
-# under it after the same refinement, which sign-off's parasitics clear. The new layout passes if it
-# keeps no more than release 1.2's layout (read back from its DEF, make eco-coupling).
+# under it after the same refinement (release 2.0's run, runs/release_2_0.rst), which sign-off's
+# parasitics clear. The new layout passes if it keeps no more. make lp-coupling at the commit tagged
+# release-2.0, whose RTL is release 1.2's, measures release 1.2's figure again.
 LP_COUPLING_REFINE ?= 400
-R12_REFINED := $(BUILD)/eco_def/coupling_refined
-lp-coupling: $(R12_REFINED)/noise/crosstalk_noise.txt
+LP_COUPLING_BASELINE := 27
+lp-coupling:
 	@mkdir -p $(LP_BUILD)/eco/coupling
 	FLOW_BUILD=$(LP_BUILD) FLOW_SETTINGS=flow/settings_lp.tcl COUPLING_STAGE=eco $(LAYOUT) flow/coupling.tcl \
 	  > $(LP_BUILD)/eco/coupling/coupling.log 2>&1 || { tail -20 $(LP_BUILD)/eco/coupling/coupling.log; exit 1; }
@@ -85,8 +86,12 @@ lp-coupling: $(R12_REFINED)/noise/crosstalk_noise.txt
 	  --build $(LP_BUILD)/eco/coupling/work --out $(LP_BUILD)/eco/coupling/noise \
 	  >> $(LP_BUILD)/eco/coupling/coupling.log 2>&1 || true
 	@tail -1 $(LP_BUILD)/eco/coupling/coupling.log
-	python3 scripts/noise_count_compare.py --release $< --layout $(LP_BUILD)/eco/coupling/noise/crosstalk_noise.txt
+	python3 scripts/noise_count_compare.py --baseline $(LP_COUPLING_BASELINE) \
+	  --layout $(LP_BUILD)/eco/coupling/noise/crosstalk_noise.txt
 
+R12_REFINED := $(BUILD)/eco_def/coupling_refined
+.PHONY: release-1.2-coupling
+release-1.2-coupling: $(R12_REFINED)/noise/crosstalk_noise.txt
 $(R12_REFINED)/noise/crosstalk_noise.txt: $(BUILD)/eco_def/coupling/victims.txt
 	@mkdir -p $(R12_REFINED)
 	python3 scripts/crosstalk_noise.py --parasitics $(BUILD)/eco_def/coupling --layout "$(LAYOUT)" \
@@ -97,7 +102,8 @@ $(R12_REFINED)/noise/crosstalk_noise.txt: $(BUILD)/eco_def/coupling/victims.txt
 
 lp-checks: lp-layout-checks lp-signoff-checks
 
-# Release 1.2's and Revision C's routed DEFs and GDS, rebuilt by the shared scripts, against release 1.3's
+# Release 1.2's and Revision C's routed DEFs and GDS, rebuilt by the shared scripts, against release 1.3's.
+# They hold at the commit tagged release-2.0; later RTL no longer builds release 1.2's layout.
 .PHONY: release-1.3-layouts release-1.3-builds
 release-1.3-builds: layout gds revc revc-gds
 release-1.3-layouts: release-1.3-builds

@@ -79,6 +79,7 @@ own-tests-early:
 	$(if $(filter revc,$(OWN_STAGE)),@echo "$(SPARE_TEST_SKIPPED)",\
 	  python3 tests/own/test_check_spares.py --layout "$(LAYOUT)" --database $(OWN_DATABASE) --floorplan $(OWN_FLOORPLAN))
 	python3 tests/own/test_crosstalk_noise.py --out $(OWN)/tests/crosstalk_noise
+	python3 tests/own/test_noise_count_compare.py
 
 # signal and clock wiring on Metal1 to Metal5 only, on the routed DEF
 OWN_DEF ?= build/flow/$(OWN_STAGE)/berneray.def

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares the coupling stage's noise bound, refined in SPICE, on a new layout with release 1.2's: the
-new layout passes if no more net-corners stay over their threshold than on release 1.2's layout."""
+new layout passes if no more net-corners stay over their threshold than on release 1.2's layout, read
+from its report or given as the count of a recorded run."""
 import argparse
 import re
 import sys
@@ -22,10 +23,13 @@ def over(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--release', required=True, help="release 1.2's crosstalk_noise.txt")
+    baseline_source = parser.add_mutually_exclusive_group(required=True)
+    baseline_source.add_argument('--release', help="release 1.2's crosstalk_noise.txt")
+    baseline_source.add_argument('--baseline', type=int, help="release 1.2's count in a recorded run")
     parser.add_argument('--layout', required=True, help="the new layout's crosstalk_noise.txt")
     args = parser.parse_args()
-    baseline, found = over(args.release), over(args.layout)
+    baseline = args.baseline if args.release is None else over(args.release)
+    found = over(args.layout)
     verdict = 'PASS' if found <= baseline else 'FAIL'
     print(f'noise compare: {verdict}, {found} net-corners over the threshold after refinement, '
           f'release 1.2 {baseline}')
