@@ -575,3 +575,73 @@ synthesis mode.
        release 1.3's.
      - 51.85% against 53.27%; the plan's estimate of about 50.6% is
        corrected to it in the specification
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of the wobble unit that every earlier release
+carries, in one change of the RTL, and lays the low-power layout out again
+from it. The faults came from cases worked through the unit at its ports.
+The review of the change found the third row, in the chip's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 24 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - E1
+     - The wobble pin stands still for 0.8 to 2 ATIP frames at 16x while
+       ATIP is locked. No edge closes a half period, so the cells run free
+       on the centre. The centre's step rounded towards minus infinity and
+       the cell length was truncated, so the cells ran 3 to 4 cycles short
+       each, and the framer missed the syncs after the dropout. Even when
+       rounded, the centre ripples by about 0.2% with the FM data, which
+       drifts a cell in two ATIP frames.
+     - high
+     - The centre's step is rounded to the nearest 1/128 cycle, the cell
+       length keeps 1/128 cycle by carrying its fraction, and a slow centre
+       (1/1024 a step) gives the cell length while the half period in
+       progress is over twice the centre (specification, ATIP).
+     - ``make unit-wobble_atip_dropout``: 16 dropouts over one sync and 8
+       over two at 16x, lock held and only the covered frames failing
+       their CRC (``runs/wobble_1.rst``).
+     - unit bench passes; on the previous RTL lock fell in 4 of 16 and 5
+       of 8
+   * - E2
+     - A boundary kept a near index (0, 1, 2, 96 or 97) also where the
+       index had never been aligned: at the first boundary after ATIP
+       lock, after an EFM relock that missed frame starts, and where a
+       frame started inside the boundary's own delay after the ATIP frame's
+       end. Every later tag then stayed one or two frames off.
+     - high
+     - A boundary sets the index to 0, or to 1 after a frame start within
+       one centre half period before it, and keeps a near index only while
+       the tag is valid. The valid bit also needs the EFM front end's lock
+       (specification, Position tag).
+     - ``make unit-wobble_atip_dropout``: 16 channel releases at 17x, 7 EFM
+       relocks at 17x and 3 frame offsets inside the delay at 5x, every
+       valid tag against the disc position.
+     - unit bench passes; on the previous RTL 11 of 16 releases, 7 of 7
+       relocks and 3 of 3 offsets left tags off
+   * - E3
+     - The chip's testbench, which is locked, holds channel 2 of run
+       test=atip to ATIP lock with no CRC error through ATIP frames of 103
+       and then 97 EFM frames, which its disc makes by wobble steps of 4.9%
+       and 6.2%. Those are larger than the FM deviation, where the
+       specification says lock can be lost. The run passed only by chance
+       of the old loop's bias, and with E1's rounding it fails. Coverage
+       and the mutant draw need every run to pass.
+     - medium
+     - No change of the design. The run, and coverage and mutants after
+       it, stand on the pending list with this reason. Coverage and mutants
+       are measured on the other eleven runs in a configuration of their
+       own (``make lp-function-without-atip``).
+     - ``make wobble-step-sweep``: the same steps from 60 start phases on
+       the unit, against release 2.0's wobble unit.
+     - open: 38 of 60 lose lock and 7 of 60 pass clean, against 34 and 4
+       on release 2.0's unit

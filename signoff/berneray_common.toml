@@ -156,6 +156,19 @@ patch = "tests/faults/atip_shadow_not_reset.patch"
 command = "make unit-spi_regs"
 says = "after rst_n, copied before it"
 
+# Survivors of the draw on the bench's runs but test=atip (berneray_lp_without_atip), in the wobble unit
+[[fault]]
+name = "atip_near_upper"
+patch = "tests/faults/atip_near_upper.patch"
+command = "make unit-wobble_atip"
+says = "realignments after the first valid tag"
+
+[[fault]]
+name = "pll_in_range_stuck"
+patch = "tests/faults/pll_in_range_stuck.patch"
+command = "make unit-wobble_atip_dropout"
+says = "from the disc position"
+
 [[fault]]
 name = "spi_reset_test_mode"
 patch = "tests/faults/spi_reset_test_mode.patch"

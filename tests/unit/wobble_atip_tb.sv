@@ -6,8 +6,8 @@ module wobble_atip_tb;
 
   localparam int  ATIP_FRAMES   = 41;
   localparam int  CRC_BAD_FRAME = 6;
-  localparam int  LONG_FRAME    = 9;
-  localparam int  SHORT_FRAME   = 12;
+  localparam int  LONG_FRAME    = 12;
+  localparam int  SHORT_FRAME   = 9;
   localparam int  JUMP_FRAME    = 15;
   localparam int  SPEED_FRAME   = 20;
   localparam int  RESET_FRAME   = 24;
