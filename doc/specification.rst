@@ -1465,6 +1465,9 @@ file did for its spare flops. The stitch of the new layout sets the scan
 links anew. Sign-off's exceptions check on release 2.0's second layout
 (record run at commit 109691d) gave 17 exceptions and 1,300 excepted
 endpoints, which is 4 x (304 + 21) with the 21 scan links of its stitch.
+Release 2.1's layout, stitched anew, has 19 (10 into ``clk`` and 9 into
+``spi_sclk``), and its record run gave 17 exceptions and 1,292 excepted
+endpoints, 4 x (304 + 19).
 
 .. list-table::
    :header-rows: 1

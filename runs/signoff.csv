@@ -28,17 +28,17 @@ berneray_c,synth_cells,36193
 berneray_c,timed_endpoints,57139
 berneray_c,wire_length_um,1.86307e+06
 berneray_lp,bench_frame_cycles,200
-berneray_lp,cell_area_um2,680705
+berneray_lp,cell_area_um2,717561
 berneray_lp,core_area_um2,2.27319e+06
-berneray_lp,core_power_mw,22.7312
+berneray_lp,core_power_mw,23.3329
 berneray_lp,die_area_um2,4.99076e+06
-berneray_lp,excepted_endpoints,1300
+berneray_lp,excepted_endpoints,1292
 berneray_lp,exceptions,17
-berneray_lp,hold_slack_ns,0.088874
+berneray_lp,hold_slack_ns,0.083134
 berneray_lp,max_delays_ns,30
 berneray_lp,period_ns,10
-berneray_lp,power_mw,34.174
-berneray_lp,setup_slack_ns,1.30776
-berneray_lp,synth_cells,31473
-berneray_lp,timed_endpoints,58996
-berneray_lp,wire_length_um,1.78703e+06
+berneray_lp,power_mw,34.7726
+berneray_lp,setup_slack_ns,1.3972
+berneray_lp,synth_cells,33729
+berneray_lp,timed_endpoints,61804
+berneray_lp,wire_length_um,1.8778e+06
