@@ -121,3 +121,7 @@ equivalence_verdict = grep -E "Verdict:" $(1)
 
 # Succeeds when the checker's log names a difference at the output: $(call equivalence_differs,LOG,OUTPUT)
 equivalence_differs = grep -qE "Found difference for PO: $(2)( |$$)" $(1)
+
+# Succeeds when the checker, with no answer, names the cell among the suspects of its diagnosis:
+# $(call equivalence_suspects,LOG,CELL)
+equivalence_suspects = grep -qE "\[eqcheck\] Verdict: INCONCLUSIVE" $(1) && grep -qE "diagnosis: suspect: $(2) " $(1)
