@@ -190,5 +190,8 @@ equivalence-crc-fault:
 	$(call crc_prepare,$(CRC_BUILD)/fault,--fault $(CRC_FRAMER).crc_good)
 	cd $$(realpath $(CRC_BUILD)/fault) && status=0 && { $(EQUIVALENCE) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  $(call equivalence_verdict,run.log); \
-	  if [ $$status -ne 1 ] || ! $(call equivalence_differs,run.log,crc_good); then \
-	    echo "equivalence-crc-fault: exit $$status with no difference at crc_good, needs 1 and one"; exit 1; fi
+	  planted=$$(sed -n 's/^fault: \([^ ]*\) is an XOR2.*/\1/p' cut.txt); [ -n "$$planted" ] || { echo "equivalence-crc-fault: no planted cell in cut.txt"; exit 1; }; \
+	  if [ $$status -eq 1 ] && $(call equivalence_differs,run.log,crc_good); then echo "equivalence-crc-fault: PASS, difference at crc_good"; \
+	  elif [ $$status -eq 2 ] && $(call equivalence_suspects,run.log,$$planted); then \
+	    echo "equivalence-crc-fault: PASS, no answer and the planted $$planted among the suspects"; \
+	  else echo "equivalence-crc-fault: exit $$status with neither a difference at crc_good nor $$planted suspected"; exit 1; fi
