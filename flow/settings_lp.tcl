@@ -10,8 +10,15 @@ set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells sg13g2_slgc
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_test_pin SCE
 
-# Release 1.2's last noise repairs name nets of its own netlist, which this layout does not have.
-set noise_repairs {}
+# Release 1.2's last noise repairs name nets of its own netlist, which this layout does not have. These
+# are release 2.1's, from the noise check with SPICE refinement on sign-off's parasitics of the layout
+# that the noise round gave (runs/wobble_1.rst): a split run of the SRAM BIST nets and an inverter
+# beside it, each held high through 670 and 1,210 ohms against 124 and 92 fF of coupling, stayed 1.32
+# and 1.19 times over their threshold at fast. Drivers of four times the strength hold them instead.
+set noise_repairs {
+    {noise_split7040 sg13g2_buf_4 sg13g2_buf_8}
+    {net2137 sg13g2_inv_2 sg13g2_inv_8}
+}
 
 # test_mode is held at 0 in func and mbist and at 1 in shift, so no mode times its fan-out. An inverter
 # that synthesis built behind it, for this layout's gating, drove 0.35 pF of routed wire to the scan
