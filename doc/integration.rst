@@ -1200,6 +1200,72 @@ The routing check's layer bar has a pending row for release 2.0's
 configuration, for the same reason as on releases 1.0 to 1.3 (Not signed
 off yet below), and the project's signal-layer check stands in for it.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults of the wobble unit mended
+(the specification, ATIP and Position tag), laid out anew with release
+2.0's flow and settings. It drops into release 2.0's place: the outline of
+2,234 um by 2,234 um, the pad ring, the pad order and the LEF pins are the
+same, and so are the registers and ``REVISION`` (0x03), so the parts are
+told apart by their marking. Every mask changes.
+
+The tester sees two changes at the host bus. A wobble dropout over one or
+two ATIP syncs no longer loses ATIP lock, so the header tags stay valid
+through it. The header's valid bit now falls when the channel's EFM front
+end loses lock and comes back at the next ATIP boundary with a time frame,
+and from then on the tags name the disc position, where release 2.0 kept
+the bit set and could leave the tags one or two frames off for good.
+
+The hand-off views are built as for release 2.0 (Hand-off views of release
+2.0), from release 2.1's layout, and the test program needs new scan
+patterns from its netlist. Its figures come from the working build's record
+run at commit 44496d2 (``runs/wobble_1.rst``, ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Cells after synthesis
+     - 31,473
+     - 33,729
+   * - Clock gates, gated bits
+     - 457, 3,189 of 5,526
+     - 489, 3,429 of 5,794
+   * - Setup slack, worst mode (slow)
+     - +1.3034 ns
+     - +1.3972 ns
+   * - Hold slack, worst mode (fast)
+     - +0.0889 ns
+     - +0.0831 ns
+   * - Core power at the peak workload (typical), goal at most 26.0 mW
+     - 22.73 mW
+     - 23.33 mW
+   * - Power at the peak workload (typical)
+     - 34.17 mW
+     - 34.77 mW
+   * - Static drop at the peak workload (VSS)
+     - 0.166%
+     - 0.160%
+   * - Current density at 1.25 times peak, worst wire
+     - 12.8% (Metal1)
+     - 11.6% (Metal1)
+   * - Signal wire
+     - 1,790 mm
+     - 1,878 mm
+   * - Exceptions, excepted endpoints
+     - 17, 1,300
+     - 17, 1,292
+   * - DRC (863 rules with the kit's extra rules), LVS
+     - no marker, clean
+     - no marker, clean
+
+Run test=atip of the chip's testbench fails on release 2.1, and it,
+coverage, the mutant draw and its two gate-level items have pending rows
+(design review, row E3), beside the routing check's layer bar.
+
 Not signed off yet
 ------------------
 

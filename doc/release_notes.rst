@@ -17,7 +17,98 @@ release-1.1  71cabc1a69741cd0d152e6fd7ee747bcad06f375  2026-12-26  Revision B, p
 release-1.2  8069da36b726f87a709c3378146ef2ef519b0837  2026-12-26  Revision B with crosstalk bounded and repaired
 release-1.3  26c97e3946d2e30eb1f005440f3526903e9b1c2e  2026-12-26  Revision C, interrupt cause mask in metal alone
 release-2.0  0b5f674eaa641052292686b105ee7ea9aacaf7c4  2026-12-27  low-power layout of Revision C, clock gates from synthesis
+release-2.1  c2b4d61acc1fc68aa57a01e269f8dc2200c8e970  2026-12-28  wobble dropouts bridged and position tags aligned
 ===========  ========================================  ==========  ====================================================
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of the wobble unit, which every earlier
+release carries, and lays release 2.0's low-power layout out again from the
+mended RTL. The outline, pad ring, pad order, floorplan, clock gating and
+settings are release 2.0's. Every mask changes.
+
+The chip is **not signed off**. Sign-off of the configuration ends OPEN on the routing check's layer bar, as for releases 1.0 to 2.0, and on run
+test=atip of the chip's testbench with the checks that need every run
+(Known issues).
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A wobble dropout over one or two ATIP syncs is bridged, and only the
+  ATIP frames that it covers fail their CRC. Before, the free-running cells
+  were 3 to 4 cycles short at 16x and lock was often lost. The centre's step
+  is rounded to the nearest 1/128 cycle, the cell length keeps 1/128 cycle,
+  and a slow centre gives the cells their length while the wobble stands
+  still (specification, ATIP).
+- The position index is aligned at the first boundary after ATIP lock and
+  after an EFM relock, and a frame that starts inside the boundary's own
+  delay counts for the new ATIP frame. Before, an unaligned index that
+  happened to lie near 0 was kept, and every later tag stayed one or two
+  frames off. Tags are not valid between an EFM relock and the next
+  boundary with a time frame (specification, Position tag).
+- Synthesis gives 33,729 cells (31,473 in release 2.0).
+- ``make signoff`` builds and signs off this layout alone. Release 1.2's and
+  Revision C's layouts, and release 1.3's hash check, run at the commit
+  tagged ``release-2.0``.
+
+Unchanged: the registers and ``REVISION`` (0x03), the host bus, the outline
+of 2,234 um by 2,234 um, the pad ring and pad order, the LEF pins and the
+spare grid.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Release 2.1 replaces release 2.0 in the same package, bond diagram and
+board. Software sees the same registers. A tester that reads the header's
+valid bit sees it fall at an EFM lock loss and come back at the next ATIP
+boundary with a time frame, where release 2.0 kept it set with tags that
+could lag. The test program needs new scan patterns and a new chain list
+from release 2.1's final netlist.
+
+Results
+~~~~~~~
+
+The figures come from the working build's record run at commit 44496d2
+and the project's own checks on its layout (``runs/wobble_1.rst``), and the
+release run of the release commit (``runs/release_2_1.rst``).
+
+=========================================  ==============================
+check                                      result
+=========================================  ==============================
+wobble dropouts over one and two syncs     lock held in 16 of 16 and 8 of
+                                           8 (unit bench; release 2.0's
+                                           unit: 12 of 16 and 3 of 8)
+tags after release, EFM relock, at 5x      none off (unit bench)
+clock gates                                489, for 3,429 of 5,794
+                                           register bits
+cells after synthesis                      33,729 (31,473 in release 2.0)
+setup slack, worst mode (slow, 5% OCV)     +1.3972 ns
+hold slack, worst mode (fast)              +0.0831 ns
+power at the peak workload (typical)       34.77 mW, 23.33 mW in the core
+static drop at the peak workload           0.160% (VSS)
+current density at 1.25 times peak         worst 11.6% of the limit
+DRC, LVS                                   clean
+chip testbench                             11 of 12 runs, test=atip fails
+planted faults                             13 of 13
+=========================================  ==============================
+
+Known issues
+~~~~~~~~~~~~
+
+- Run test=atip of the chip's locked testbench fails: its disc steps the
+  wobble by 4.9% and then 6.2% for ATIP frames of 103 and 97 EFM frames,
+  beyond the FM deviation, and the mended loop loses lock there. Coverage,
+  the mutant draw and the run's two gate-level items cannot pass while it
+  fails, and stand on the pending list with it.
+- The routing check's layer bar counts the 48 signal port pins on the bond
+  pads' TopMetal2 as nets above the signal layers, as for releases 1.0 to
+  2.0. The project's own layer check stands in.
+- A frame start within about 0.3 centre half periods of an ATIP frame's end
+  on the disc can be counted on either side of the boundary, and the tags
+  then stay one frame off until the index is aligned again.
+- Release 2.0's known issues on the clock gates and the power estimate
+  stand.
 
 Release 2.0
 -----------

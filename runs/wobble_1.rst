@@ -73,6 +73,45 @@ short: it now follows the level changes, which are seen about a half period afte
 they happen on the disc, and the mean delay is one centre half period at 16x
 and 17x, which is the window of the new rule.
 
+Layout
+------
+
+The mended RTL was laid out anew with release 2.0's flow and settings in
+the working build. Synthesis gave 33,729 cells against release 2.0's 31,473
+and 489 clock gates for 3,429 of 5,794 register bits (457 for 3,189 of
+5,526). The router left no violation, and the ECO stage ended at +1.215 ns
+of setup and +0.091 ns of hold on the router's extraction, with 277 nets
+buffered by the noise round and 26 split. Sign-off's record run at commit
+44496d2 passed 25 checks, DRC, LVS, power, static drop, equivalence, rtl,
+slack and the 13 planted faults among them::
+
+   figures: synth_cells=33729 cell_area_um2=7.1756e+05 wire_length_um=1.8778e+06 power_mw=34.773
+   setup_slack_ns=1.3972 hold_slack_ns=0.083134 exceptions=17 excepted_endpoints=1292 core_power_mw=23.333
+
+The project's noise check on that run's parasitics, with SPICE refinement,
+left three net-corners over their threshold::
+
+   fast  noise_split7040   sg13g2_buf_4   high   0.749   0.568  1.320 FAIL
+   fast  net2137           sg13g2_inv_2   high   0.672   0.568  1.185 FAIL
+   typ   net2137           sg13g2_inv_2   high   0.607   0.524  1.159 FAIL
+
+Both run beside the split runs of the SRAM BIST nets across the band, with
+124 and 92 fF of coupling against 47 and 52 fF to ground. The layout's
+settings now name them as last noise repairs, with drivers of four times
+the strength (``sg13g2_buf_8``, ``sg13g2_inv_8``), at commit c2b4d61. On
+that layout in the working build, a part run of sign-off for its parasitics
+(``--only parasitics``) and the noise check on them passed::
+
+   crosstalk noise: PASS, 119016 net-corners, worst _01114_ at fast 0.446 V against 0.356 V
+
+with 15, 18 and 20 nets a corner over the linear bound, every one under its
+threshold in ngspice, the worst at 93% (``noise_split7010``, fast). The
+release run (``runs/release_2_1.rst``) gives the whole sign-off of that
+layout.
+The crosstalk delay bound passed on the record run (worst setup +1.380 ns,
+hold +0.0551 ns under the bound), and the coupling stage's bound kept 23
+net-corners over after ngspice, under release 1.2's 27.
+
 The chip's testbench
 --------------------
 
