@@ -1219,8 +1219,9 @@ the bit set and could leave the tags one or two frames off for good.
 
 The hand-off views are built as for release 2.0 (Hand-off views of release
 2.0), from release 2.1's layout, and the test program needs new scan
-patterns from its netlist. Its figures come from the working build's record
-run at commit 44496d2 (``runs/wobble_1.rst``, ``runs/signoff.csv``).
+patterns from its netlist. Its figures come from the release run of the
+release commit c2b4d61 (``runs/release_2_1.rst``), and the current density
+from the project's check in that run.
 
 .. list-table::
    :header-rows: 1
@@ -1236,10 +1237,10 @@ run at commit 44496d2 (``runs/wobble_1.rst``, ``runs/signoff.csv``).
      - 489, 3,429 of 5,794
    * - Setup slack, worst mode (slow)
      - +1.3034 ns
-     - +1.3972 ns
+     - +1.3969 ns
    * - Hold slack, worst mode (fast)
      - +0.0889 ns
-     - +0.0831 ns
+     - +0.0832 ns
    * - Core power at the peak workload (typical), goal at most 26.0 mW
      - 22.73 mW
      - 23.33 mW

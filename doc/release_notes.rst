@@ -69,9 +69,9 @@ from release 2.1's final netlist.
 Results
 ~~~~~~~
 
-The figures come from the working build's record run at commit 44496d2
-and the project's own checks on its layout (``runs/wobble_1.rst``), and the
-release run of the release commit (``runs/release_2_1.rst``).
+The unit bench's figures come from ``runs/wobble_1.rst``, and the rest from
+the release run of the release commit c2b4d61 and the project's own checks
+in it (``runs/release_2_1.rst``).
 
 =========================================  ==============================
 check                                      result
@@ -83,8 +83,8 @@ tags after release, EFM relock, at 5x      none off (unit bench)
 clock gates                                489, for 3,429 of 5,794
                                            register bits
 cells after synthesis                      33,729 (31,473 in release 2.0)
-setup slack, worst mode (slow, 5% OCV)     +1.3972 ns
-hold slack, worst mode (fast)              +0.0831 ns
+setup slack, worst mode (slow, 5% OCV)     +1.3969 ns
+hold slack, worst mode (fast)              +0.0832 ns
 power at the peak workload (typical)       34.77 mW, 23.33 mW in the core
 static drop at the peak workload           0.160% (VSS)
 current density at 1.25 times peak         worst 11.6% of the limit

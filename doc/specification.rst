@@ -279,6 +279,15 @@ Revision C adds no cell. Its mask is built from release 1.2's spare cells,
 as described under Interrupt, so the cell count, area and utilization of
 release 1.2 stay as they are.
 
+Release 2.1's mend of the wobble unit adds a slow centre with its
+difference, the carried cell fraction and the frame-start counter of the
+position tag to each copy. Synthesized alone at a 10 ns
+clock with the slow library, in one session for both, the unit comes to
+2,613 cells with 387 registers against 2,053 with 320 for release 2.0's, so
+its estimate is corrected from 2,000 to about 2,600 a copy. The chip's gated
+synthesis gives 33,729 cells (sign-off's count) against 31,473 for release
+2.0, within the ceiling of 62,000.
+
 Front end
 ---------
 

@@ -50,13 +50,15 @@ release 2.0, signoff   0b5f674   sign-off        1.303  0      0.089   -        
 2.1, gated synthesis   e2802e6   synthesis       -0.35  -      -       -         -    2,466,818 (cells)
 2.1, layout, ECO       e2802e6   ECO             1.215  0      0.091   -         0    717,561 (std cells)
 2.1, record            44496d2   sign-off        1.397  0      0.083   -         0    717,561 (cells)
+2.1, noise repairs     c2b4d61   sign-off, part  -      -      -       -         -    717,575 (std cells)
+release 2.1, signoff   c2b4d61   sign-off        1.397  0      0.083   -         0    717,575 (cells)
 =====================  ========  ==============  =====  =====  ======  ========  ===  ===================
 
 Records: first_synthesis.rst, placement_1.rst, route_1.rst, signoff_1.rst, rtl_freeze.rst, signoff_2.rst, signoff_3.rst, mutants_1.rst,
 signoff_4.rst, mutants_2.rst, clock_structure.rst, signoff_5.rst, worst_paths.rst, release_1.rst, spares_1.rst,
 first_synthesis_b.rst, rtl_freeze_b.rst, mutants_3.rst, signoff_6.rst, release_1_1.rst, crosstalk_1.rst, equivalence_crc_1.rst,
 release_1_2.rst, crosstalk_2.rst, revision_c_1.rst (with revision_c_mapping.rst), release_1_3.rst,
-mutants_4.rst, low_power_1.rst, release_2_0.rst, wobble_1.rst. A part run is
+mutants_4.rst, low_power_1.rst, release_2_0.rst, wobble_1.rst, release_2_1.rst. A part run is
 ``signoff run --only`` with some of the timing, layout and deck checks; B marks a Revision B run, LP a run
 of the low-power layout (release 2.0), 2.1 one of release 2.1's layout, and C a Revision C run, whose area is release 1.2's cells, since the ECO adds none.
 ``signoff.csv`` holds the main figures of the last whole run of each configuration, written by
