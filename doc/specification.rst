@@ -919,8 +919,9 @@ change is seen only when the half period after it closes and the cells
 follow the level changes. In the wobble unit's dropout bench it came 111 to
 176 cycles after the end at 17x, 124 to 168 at 16x and 304 to 491 at 5x,
 that is at most 1.32 centre half periods. A frame start inside that delay belongs to
-the ATIP frame that begins at the boundary, which is why rule 2 gives it
-index 0 and the next frame index 1. The delay moves with the cell phase by
+the ATIP frame that begins at the boundary, which is why rule 2 gives the
+next frame index 1. The frame itself keeps the tag latched at its start.
+The delay moves with the cell phase by
 about 0.3 centre half periods either way, so a frame start that close to the
 end on the disc can be counted on either side. The tags then stay one frame
 off, because rule 2 keeps a near index, until a loss of lock or an EFM relock
