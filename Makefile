@@ -31,7 +31,6 @@ include tools/tools.mk
 include flow/own_checks.mk
 include tests/unit/unit.mk
 include tests/formal/formal.mk
-include tests/sweeps/sweeps.mk
 
 # open tools: KLayout's Python for the GDS, OpenROAD's GUI without a display for the picture
 KLAYOUT_PYTHON := $(PYTHON_EXE)

@@ -116,14 +116,6 @@ lp-function: revc-src
 	python3 -m pytest -q build/revc/src/tests/test_model_irq_cause.py
 	signoff run signoff/berneray_lp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/lp_function
 
-# Coverage and the mutant draw on the bench's runs but test=atip, which is on the pending list and
-# stops both checks in the configuration itself
-.PHONY: lp-function-without-atip
-lp-function-without-atip: revc-src
-	python3 scripts/eco_design.py --copy build/revc/src --out build/revc/design_without_atip.json --drop-run +test=atip
-	signoff run signoff/berneray_lp_without_atip.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/lp_without_atip
-
 # the project's own checks that run on the placed netlist, and their planted faults; the crc_good proof
 # takes channel 0, whose crc_good sign-off's rtl check leaves to random runs on the gated synthesis
 LP_PLACED := OWN_STAGE=place OWN=build/ownchecks_lp_place OWN_NETLIST=$(LP_BUILD)/place/berneray.v \

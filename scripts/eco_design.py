@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """Writes the design description of a patched copy of the sources: every file, include folder and the
 model path of the copy's design.json is taken from under the copy's folder, so that sign-off reads the
-patched RTL, bench and model from the project's root. A run can be left out of the bench's runs, for a
-configuration that measures coverage and mutants without it. Generated file; make writes it."""
+patched RTL, bench and model from the project's root. Generated file; make writes it."""
 import argparse
 import json
 import sys
@@ -12,7 +11,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--drop-run", action="append", default=[], help="a run's plusargs, exactly as listed")
     args = parser.parse_args()
     with open(f"{args.copy}/design.json") as handle:
         design = json.load(handle)
@@ -24,10 +22,6 @@ def main():
     bench["inc"] = [moved(path) for path in bench.get("inc", [])]
     bench["data"] = [moved(path) for path in bench.get("data", [])]
     design["model"] = moved(design["model"])
-    for run in args.drop_run:
-        if run not in bench["plusargs"]:
-            sys.exit(f"eco_design: the bench has no run {run}")
-        bench["plusargs"].remove(run)
     if not design["files"] or not bench["files"]:
         sys.exit("eco_design: the copy's design.json lists no files")
     with open(args.out, "w") as handle:

@@ -156,7 +156,7 @@ patch = "tests/faults/atip_shadow_not_reset.patch"
 command = "make unit-spi_regs"
 says = "after rst_n, copied before it"
 
-# Survivors of the draw on the bench's runs but test=atip (berneray_lp_without_atip), in the wobble unit
+# wobble unit: the near window and the loop's range flag
 [[fault]]
 name = "atip_near_upper"
 patch = "tests/faults/atip_near_upper.patch"
