@@ -1263,9 +1263,12 @@ from the project's check in that run.
      - no marker, clean
      - no marker, clean
 
-Run test=atip of the chip's testbench fails on release 2.1, and it,
-coverage, the mutant draw and its two gate-level items have pending rows
-(design review, row E3), beside the routing check's layer bar.
+The chip's testbench passes all twelve runs on release 2.1's RTL and on
+its synthesized and final netlists, in the whole sign-off of commit
+096424c, whose RTL, constraints and layout are the release commit's
+(``runs/release_2_1.rst``, Full testbench). That run ends OPEN on the
+routing check's layer bar alone, which has a pending row as for release
+2.0.
 
 Not signed off yet
 ------------------

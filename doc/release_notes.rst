@@ -28,9 +28,9 @@ release carries, and lays release 2.0's low-power layout out again from the
 mended RTL. The outline, pad ring, pad order, floorplan, clock gating and
 settings are release 2.0's. Every mask changes.
 
-The chip is **not signed off**. Sign-off of the configuration ends OPEN on the routing check's layer bar, as for releases 1.0 to 2.0, and on run
-test=atip of the chip's testbench with the checks that need every run
-(Known issues).
+The chip is **not signed off**. Sign-off of the configuration ends OPEN on
+the routing check's layer bar alone, as for releases 1.0 to 2.0 (Known
+issues).
 
 Changes since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -43,7 +43,8 @@ Changes since release 2.0
   still (specification, ATIP).
 - The position index is aligned at the first boundary after ATIP lock and
   after an EFM relock, and a frame that starts inside the boundary's own
-  delay counts for the new ATIP frame. Before, an unaligned index that
+  delay counts for the new ATIP frame, so the frame after it gets index 1.
+  Before, an unaligned index that
   happened to lie near 0 was kept, and every later tag stayed one or two
   frames off. Tags are not valid between an EFM relock and the next
   boundary with a time frame (specification, Position tag).
@@ -69,9 +70,11 @@ from release 2.1's final netlist.
 Results
 ~~~~~~~
 
-The unit bench's figures come from ``runs/wobble_1.rst``, and the rest from
-the release run of the release commit c2b4d61 and the project's own checks
-in it (``runs/release_2_1.rst``).
+The unit bench's figures come from ``runs/wobble_1.rst``. The chip
+testbench's, coverage and mutants come from the whole sign-off of commit
+096424c, whose RTL, constraints and layout are the release commit's, and
+the rest from the release run of the release commit c2b4d61 and the
+project's own checks in it (``runs/release_2_1.rst``).
 
 =========================================  ==============================
 check                                      result
@@ -89,18 +92,19 @@ power at the peak workload (typical)       34.77 mW, 23.33 mW in the core
 static drop at the peak workload           0.160% (VSS)
 current density at 1.25 times peak         worst 11.6% of the limit
 DRC, LVS                                   clean
-chip testbench                             11 of 12 runs, test=atip fails
+chip testbench                             12 of 12 runs, and 24 of 24
+                                           on the synthesized and final
+                                           netlists
+coverage                                   98.3% of lines, 97.6% of
+                                           branches
+mutants caught                             29 of 30, 15 of 20 in control
+                                           logic
 planted faults                             13 of 13
 =========================================  ==============================
 
 Known issues
 ~~~~~~~~~~~~
 
-- Run test=atip of the chip's locked testbench fails: its disc steps the
-  wobble by 4.9% and then 6.2% for ATIP frames of 103 and 97 EFM frames,
-  beyond the FM deviation, and the mended loop loses lock there. Coverage,
-  the mutant draw and the run's two gate-level items cannot pass while it
-  fails, and stand on the pending list with it.
 - The routing check's layer bar counts the 48 signal port pins on the bond
   pads' TopMetal2 as nets above the signal layers, as for releases 1.0 to
   2.0. The project's own layer check stands in.

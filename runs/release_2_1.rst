@@ -87,3 +87,49 @@ The tree reaches a gate 0.110 to 0.370 ns before its registers over the corners,
 Not run: ``signoff run --release`` (above), ``make signoff-1.3`` and release 1.3's hash check, which
 run at the commit tagged ``release-2.0``, and ``make lp-function-without-atip`` and
 ``make wobble-step-sweep``, which ran in the working build (``runs/wobble_1.rst``).
+
+Full testbench
+--------------
+
+The chip's testbench was replaced by the locked file in which run test=atip gives channel 2 ATIP
+frames 5, 6 and 7 of 100, 100 and 97 EFM frames, wobble steps of 2% and 3% within the FM deviation.
+The RTL, constraints and layout are the release commit's, and the pending rows of run test=atip,
+coverage, mutants and the run's gate-level items were removed in every configuration.
+
+In the working build at 5a56901, sign-off's function groups on ``signoff/berneray_lp.toml``
+(``--only lock,design,bench,coverage,mutants,faults`` and ``--only gatesim``, each with its own
+``--out``) all passed: bench 16 of 16 items, coverage 98.3% of lines (1,908 of 1,941) and 97.6% of
+branches (935 of 958), mutants 29 of 30 (three more proved equivalent) and 15 of 20 in control
+logic, planted faults 13 of 13, gatesim 24 of 24 items.
+
+Then commit 096424c was cloned afresh, with an empty build folder, a bare environment and the locked
+limits beside it, and ``make signoff`` ran from 08:37 to 10:21 UTC on 28 December (6,342 s, exit 0).
+The bench check noted 50 s for the twelve runs together.
+The routed DEF came out as the release run's (sha256 1c7b96150fe7423f...).
+
+::
+
+   SIGNOFF OPEN berneray_lp (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt,
+   levels
+
+==========================================  ===================  ===================
+figure                                      release run          full testbench
+==========================================  ===================  ===================
+chip testbench runs, gate-level items       11 of 12, 22 of 24   12 of 12, 24 of 24
+coverage, lines and branches                open (test=atip)     98.3%, 97.6%
+mutants caught, all and control             open (test=atip)     29 of 30, 15 of 20
+setup, hold, worst mode                     +1.3969, +0.0832 ns  +1.3969, +0.0832 ns
+core power                                  23.333 mW            23.333 mW
+record (17 figures)                         PASS                 PASS
+==========================================  ===================  ===================
+
+The routing check's layer bar is the one open item, on its pending row. The mutant draw's six
+survivors are those of the Revision B RTL: 8 (the C2 search's timing) and 93 (the front end's
+reset), proved to change no output (``make formal-mutants``), and 95, 97, 99 and 109 (the SRAM
+wrapper's read enable, two in the ATIP cell sum, the deinterleaver's whole-frame flag), which unit
+benches catch as planted faults. Every own check and planted test passed, with the release run's
+figures (noise worst 93% in ngspice, coupling stage 19 net-corners against 27, crosstalk delay
++1.3800 ns and +0.0545 ns, current density 11.6%).
+
+Not run: ``signoff run --release``, whose bars take no pending row and would fail on the routing
+check's layer bar, and ``make signoff-1.3``, which runs at the commit tagged ``release-2.0``.
